@@ -1,0 +1,318 @@
+Design specification of lobelia-dpi
+===================================
+
+lobelia-dpi is the payload scanner of a security switch. It matches packet
+payloads against a deterministic finite automaton (DFA) in 64-byte windows,
+one window for each recirculation pass of a packet. The DFA state and the
+byte offset travel in the packet's metadata, so a match that spans windows
+completes on a later pass. The block runs on ``core_clk`` at 900 MHz (1111 ps)
+and sustains one window every 4.5 cycles, about 100 Gb/s. Its register port
+runs on ``cfg_clk`` at 250 MHz, asynchronous to the core.
+
+The block is built at two levels. ``dpi_slice`` holds two scan engines with
+their transition banks, a window buffer, a class map, a match reporter and
+the metadata update. It is hardened once and placed eight times. The top
+level ``lobelia_dpi`` feeds the slices with windows, merges their metadata and
+match records, and holds the register port.
+
+Ports, registers and record formats are given in ``doc/interface.rst``.
+
+Function
+--------
+
+Scanning a window
+~~~~~~~~~~~~~~~~~
+
+A window is four beats of 128 bits. Beat 0 carries ``win_first`` and the
+metadata word. The window's bytes are numbered 0 to 63 from bit 0 of beat 0
+upwards, and byte ``i`` stands at payload offset ``offset + i``.
+
+A window scans ``n = min(64, length - offset)`` bytes. A window whose
+metadata has ``done`` set, or whose ``offset`` is not below ``length``, is
+passed through unscanned: its metadata returns with ``done`` set and every
+other field unchanged. Bytes ``n`` to 63 of a short last window are ignored.
+
+Each scanned byte ``b`` is first mapped to a 5-bit class ``c = class_map[b]``.
+The entry for the current state ``s`` and class ``c`` gives the next state
+and, if its accept bit is set, a match with its rule tag. The scan starts in
+the state that the metadata carries. A match produces one record with the
+window's flow, the entry's rule tag and the byte's payload offset.
+
+The updated metadata has ``offset + n`` as its offset, the state after the
+last scanned byte, and ``done`` set if ``offset + n`` equals ``length``. Flow
+and length return unchanged.
+
+Order
+~~~~~
+
+Metadata leaves in the order in which windows started at the input (beat 0
+taken), because the metadata bridge pairs it with packets by position. Every
+beat 0 that the block takes gives exactly one metadata word. The records of
+one window leave in byte order. Records of different windows, and records
+against metadata, may leave in any order.
+
+Framing and aborted windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``win_first`` set where beat 1, 2 or 3 was due aborts the window
+being received and starts a new one with this beat as its beat 0. A beat
+without ``win_first`` where beat 0 was due is dropped. Both count in
+``FRAME_ERRORS``.
+
+An aborted window keeps its place in the output order. It produces no
+records, and its metadata word is its header, returned unchanged, so the
+packet is scanned again from the same offset and state on its next pass.
+This keeps the bridge's positional pairing intact after any framing error.
+
+Enable, drain and table writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.enable`` opens the window input. Clearing it takes effect at a window
+boundary: while a window is partly received, ``win_ready`` stays available
+for its remaining beats, and it falls once the window commits or aborts. A
+beat with ``win_first`` that aborts the open window is taken and starts a new
+window, which must complete in turn. ``STATUS.drained`` is 1 when the input
+is closed and no window, whole or partial, remains anywhere in the block:
+not in the input register, the staging buffers, the links, the slices or
+the metadata merge. Match records may still be queued.
+
+Transition banks, class map and depth registers are written only while the
+block is drained. A write at another time is not performed, sets
+``STATUS.table_error`` and is acknowledged. A performed write is acknowledged
+only after it has reached every slice, so no later reset can lose an
+acknowledged write. The tables cannot be read back, and are checked by
+traffic.
+
+Architecture
+------------
+
+.. table:: Units of the slice
+
+   ====================== ==================================================================
+   Unit                   Contents
+   ====================== ==================================================================
+   ``dpi_window_store``   Window buffer ``fakeregfile_64x64`` behind ``dpi_window_ram``: eight
+                          slots of eight 64-bit words. A header register, a written-word
+                          count and a state for each slot, the slot free list, the open slot,
+                          commit and abort, the order of committed windows, engine start, and
+                          read arbitration between the engines.
+   ``dpi_class_map``      256 entries of 5 bits in flops, one write port and one read port for
+                          each engine.
+   ``dpi_engine``         Four transition banks ``fakeram_256x64`` behind ``dpi_bank_ram``, word
+                          prefetch and byte select, the byte loop, offset count, accept check,
+                          window advance, record stall and the engine's clock gate.
+   ``dpi_reporter``       Record queue of 16 records in flops, fed by both engines, and the
+                          record output register.
+   ``dpi_meta_update``    Updated metadata for each slot, the completed-window order (commit
+                          order), the metadata output register and the credit return.
+   ``dpi_slice_cfg``      Decodes configuration words into bank and class-map writes (and in the
+                          final revision depth-register writes).
+   ====================== ==================================================================
+
+.. table:: Units of the top level
+
+   ====================== ==================================================================
+   Unit                   Contents
+   ====================== ==================================================================
+   ``dpi_dispatch``       Input register, framing check, four column staging buffers of one
+                          window each, slot credits for every slice, column selection, the
+                          column link registers with commit and abort, and the order of windows.
+   ``dpi_meta_merge``     A metadata register for each column, the 65-bit metadata bus along
+                          the spine, the in-order merge and the output register.
+   ``dpi_match_arb``      A 2-to-1 round-robin merge in each column, a 4-to-1 round-robin
+                          arbiter and the output register.
+   ``dpi_regs``           Register front end on ``cfg_clk``, the request/acknowledge crossing,
+                          and the core-side registers and counters.
+   ``dpi_table_load``     Sends each table, class-map or depth write over all four column links
+                          and times its acknowledge.
+   ``dpi_reset_sync``     Reset synchronizer wrapper.
+   ``dpi_sync``           Two-flop synchronizer wrapper.
+   ``dpi_clock_gate``     Integrated clock gate wrapper.
+   ====================== ==================================================================
+
+``ENGINES`` in ``dpi_pkg`` sets the number of engines in a slice, 1 or 2. It
+is 2. The slice takes it from the package, with no parameter at
+instantiation.
+
+Dispatch and the column links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight slices stand in four columns of two. The two slices of a column
+share one 64-bit column link, which carries a window as a header word and
+eight data words in nine cycles. Four links carry a window every 2.25 cycles,
+faster than the input's four beats.
+
+When beat 0 is taken, the dispatcher picks the column whose staging buffer is
+free and, within it, a slice that has a free slot credit. It prefers the
+slice with the most credits. If no slice can take a window, ``win_ready``
+stays low before beat 0. The dispatcher forwards the header and the data
+words on the link as the beats arrive, one word a cycle. It marks the window
+committed once beat 3 has passed the framing check, and aborted if beat 1, 2
+or 3 carries ``win_first``. At commit or abort the slice's number enters the
+order FIFO, so aborted windows keep their place.
+
+Each slice has eight slots and the dispatcher holds eight credits for it. A
+credit is taken when a header is sent and returned when that window's
+metadata has left the slice. A full metadata path therefore stops the
+dispatcher, which stops the input, and nothing is overwritten. The order FIFO
+holds 72 entries, more than the 64 slots and the four column registers
+together.
+
+In the slice
+~~~~~~~~~~~~
+
+The window store writes the header into the slot's header register and each
+data word into the window buffer as it arrives, and counts the words written.
+A committed window joins the queue of windows to scan, in commit order. An
+aborted window is marked complete at once, with its header as its result.
+
+A free engine starts the oldest committed window. It reads the window's
+words from the window buffer, one every eight cycles, and prefetches the next.
+An engine reads a word only after the word has been written; otherwise it
+stalls. The two engines share the buffer's read port in round robin.
+
+Each byte goes through the class map one cycle before the bank read. The
+entry index is ``{state, class}``. The bank is ``class[4:3]``, the word
+address ``{state, class[2]}`` and the entry in the word ``class[1:0]``. Bank and
+entry selects depend on the class only, so chip enables and select lines come
+from registers one cycle ahead, and only the seven next-state bits close the
+loop in one cycle: bank clock-to-output, a 16-to-1 select with early selects,
+the start/hold mux (start takes the header state, a stall re-issues the held
+state), and the wire back to the address pins of the four banks. Only the
+selected bank is enabled. The entry is registered after the select, and the
+accept check, record build, offset count and window advance work from that
+register, off the loop.
+
+An engine stalls on two registered conditions, decided a cycle ahead: the
+next word has not been written, or the record queue has fewer free places
+than the records that may still be in its pipeline. A stall re-issues the held
+state to the banks.
+
+When the last byte's entry is registered, the engine writes the updated
+metadata into the slot and the slot becomes complete. The metadata unit sends
+completed slots in commit order. When a metadata word leaves the slice, its
+slot is freed and ``win_credit`` pulses.
+
+An idle engine has its registers clock-gated and its banks disabled. The gate
+is forced on while the core reset is asserted, so the gated registers take the
+reset too.
+
+Throughput
+~~~~~~~~~~
+
+An engine scans one byte a cycle and starts the next window with at most one
+idle cycle, so a 64-byte window takes at most 65 cycles. Sixteen engines give
+one window every 65 / 16 = 4.06 cycles. The input takes four beats a window,
+so it gives 4.0, and the links 2.25. The requirement is 4.5, which leaves 10%
+for stalls on the window buffer and for short last windows that end early.
+
+Latency
+~~~~~~~
+
+The table counts rising edges after the edge on which beat 0 is taken, for an
+uncontended block. ``meta_valid`` rises 77 cycles after beat 0 is taken,
+against the limit of 80. A stage added anywhere must be paid for by removing
+one.
+
+======================================================= ====
+Stage                                                   Edge
+======================================================= ====
+Input register takes beat 0                             0
+Column link register holds the header                   1
+Slice input register holds the header                   2
+Slice input register holds word 0                       3
+Window buffer write of word 0                           4
+Commit reaches the slice (beat 3 checked at 3)          5
+Window buffer read of word 0                            6
+Byte register                                           7
+Class register                                          8
+Bank reads of bytes 0 to 63                             9 to 72
+Entry register of byte 63                               73
+Metadata update                                         74
+Slice metadata output register                          75
+Column register (top level)                             76
+Output register, ``meta_valid`` at the port             77
+======================================================= ====
+
+Resets and the register crossing
+--------------------------------
+
+Each reset is asserted asynchronously at its port and synchronized into its
+own domain by ``dpi_reset_sync``, so the logic sees a synchronous reset (ASAP7
+scan flops have no reset pin). The core reset reaches the slices through one
+pipeline register in the top level and one in the slice.
+
+=============== ========================================================================
+Reset           What it clears
+=============== ========================================================================
+``core_rst_n``  The whole core domain: dispatcher, credits, staging buffers, order FIFO,
+                slices with their slots and queues, merge and arbiter, the core side of
+                the register crossing, ``CTRL``, ``STATUS`` and the counters. Tables,
+                class map, ``TABLE_LO``, ``TABLE_HI``, the core-side read data register
+                and (in the final revision) the depth registers have no reset and keep
+                their contents.
+``cfg_rst_n``   Only the register front end on ``cfg_clk``. Its address and write data
+                registers have no reset.
+=============== ========================================================================
+
+While a domain is in reset, no port behind it takes or offers a transfer:
+``win_ready``, ``meta_valid`` and ``match_valid`` stay low during a core reset,
+and ``reg_ack`` stays low during a config reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must be low for at least 16 cycles of ``core_clk``, with the
+clock running. Synchronizing takes two cycles, the pipeline to the slices two
+more, and the clock gates must pass at least one edge with the reset applied.
+Sixteen cycles (17.8 ns) also exceed four ``cfg_clk`` cycles (16 ns), so the
+front end has sampled a falling acknowledge before the core can answer the
+same request again.
+
+``cfg_rst_n`` must be low for at least 8 cycles of ``cfg_clk``, with the clock
+running: two to synchronize, and the rest to clear the front end.
+
+The two resets may be asserted together or in either order.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The only crossing is a four-phase handshake. The front end takes a request
+when ``reg_req`` is high, ``reg_ack`` is low and the synchronized core
+acknowledge is low. It captures address, write enable and write data and
+raises its request toward the core. The core synchronizes the request in two
+flops, performs the access, loads its read data register, and raises its
+acknowledge. The front end synchronizes the acknowledge, captures the read
+data, raises ``reg_ack`` and waits for ``reg_req`` to fall. It then lowers its
+request, and the core lowers its acknowledge when it sees that. Address, data
+and read data are stable whenever the synchronized request or acknowledge that
+qualifies them is high.
+
+The core raises its acknowledge for a register inside the top level one cycle
+after the access. For a table, class-map or depth write it waits a fixed 16
+cycles, which covers the link registers, the slice input register and the
+configuration decode, so the write has landed in every slice.
+
+A core reset during an access drops the core's acknowledge. The front end's
+request is still high after the reset, so the core performs the access again,
+which is safe because no access has a side effect. A config reset during an
+access drops the request. The front end then waits for the core's
+acknowledge to fall before it takes the next request.
+
+Final revision
+--------------
+
+The final revision adds sixteen 16-bit depth registers to each slice, loaded
+through ``DEPTH0`` to ``DEPTH15`` and selected by bits [7:4] of a rule tag. A
+match past its rule's depth limit (the byte's payload offset greater than the
+limit) is dropped. The depth registers have no reset, like the tables.
+
+A window is abandoned at the depth limit only if a byte that it would scan
+lies past the largest limit, that is if ``offset + n - 1`` is greater than
+the largest limit. Such a window returns ``done`` set, its offset advanced as
+if fully scanned, and the state it arrived with. Its records are those of its
+bytes within their rules' limits. A window whose bytes all lie within the
+largest limit is scanned as in the base revision, even if its updated offset
+then passes the limit, and ``done`` follows from ``length`` only.
+
+Ports, outlines and pins do not change in the final revision.
