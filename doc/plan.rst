@@ -316,3 +316,92 @@ largest limit is scanned as in the base revision, even if its updated offset
 then passes the limit, and ``done`` follows from ``length`` only.
 
 Ports, outlines and pins do not change in the final revision.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as it is high. Its size is fixed at RTL
+freeze for 50% utilization, where utilization is the area of every standard
+cell and macro of the flat block over the core area. This figure is measured
+by the project's floorplan check (``scripts/check_floorplan``), because
+signoff counts a slice as one macro at the top and reads about 80% there.
+
+.. table:: Area estimate before synthesis
+
+   ============================== ============== ============
+   Item                           Each (um2)     Block (um2)
+   ============================== ============== ============
+   Transition bank (16.72 x 42)   702            44,950
+   Window buffer (8.36 x 28)      234            1,870
+   Slice cells (27,000)           about 3,000    24,000
+   Top cells (15,000)             about 1,650    1,650
+   Total                                         about 72,500
+   ============================== ============== ============
+
+At 50% the core is about 145,000 um2, which gives about 540 by 270 um. The
+final revision's 8% more logic adds about 2,100 um2, for about 51%.
+
+The slices stand in two rows of four. The south row is placed R0 and the
+north row MX, so every slice faces the spine with its pin edge. Four slices of
+124 um and three channels of at most 12 um take 532 um of the 540 um width.
+Two rows of 116 um and a spine of 30 um take 262 um of the 270 um height. The
+spine holds the top logic and its links. Its west end holds the input
+register, the dispatcher and the metadata output next to the west pins, its
+east end the match arbiter next to the east pins, and each column's link
+registers and merge registers sit in the spine beside that column.
+
+The widest cut of the spine carries about 330 nets: three window links of
+about 68 wires, the 65-bit metadata bus, records and control. Thirty um of
+M4 at a 48 nm pitch and of M6 at 64 nm give about 1,090 horizontal tracks, or
+about 800 after power straps and the top's own cell pins.
+
+A slice is about 124 by 116 um. The macros take 5,850 um2 and the cells about
+3,000 um2, so signoff reads about 62% at the slice level. Each engine's four
+banks form a 2 by 2 cluster. The banks' pins lie on one edge, so the left
+banks are mirrored to face the right banks across a central logic column,
+and the upper banks are flipped so that the address, enable and clock pins of
+all four meet at the cluster's centre, where the byte loop is placed. The two
+clusters lie side by side on the far side of the slice, with the class map
+between them. The window buffer, reporter and metadata unit sit near the pin
+edge. About 10% of the placement area beside each engine's logic column is
+kept free for the final revision's depth checks.
+
+Signal routing uses M1 to M6 in the slices and M1 to M7 at the top, so top
+nets cross slices only on M7. The slice grid has M1 and M2 rails and M5 and
+M6 straps, which also reach the banks' M4 supply pins, and its supply pins are
+on M6. The top adds M7 straps over the slices and M8 and M9 straps, and is fed
+on M9. The static drop limit of 3% per rail is shared as 1.0% in the slice and
+2.0% at the top, with 3.0 mW for each bank and 1.2 mW for each window buffer.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the south edge, rises through the middle
+channel to the centre of the spine, and branches east and west along the
+spine to the four columns. Each branch feeds the clock pins of the column's
+two slices and the column's top logic. ``cfg_clk`` enters at the centre of
+the north edge and clocks only the register front end.
+
+.. table:: Clock budget
+
+   ==================================== ========= =========
+   Item                                 Budget    Limit
+   ==================================== ========= =========
+   Port to each slice clock pin         230 ps
+   Slice clock pin to its flops         330 ps    350 ps
+   Port to any flop or SRAM             560 ps    595 ps
+   Skew inside a slice                  70 ps     80 ps
+   Skew between the eight slice pins    10 ps
+   Skew over the block                  100 ps    100 ps
+   ==================================== ========= =========
+
+Slice flops are clocked about 480 to 560 ps after the port. Every top flop,
+the column registers beside the slices included, gets delay so that it is
+clocked inside that window, because the links between top and slice
+registers must meet hold and the block-wide skew.
+
+In ``shift`` mode both clocks run at 100 MHz. Each scan chain holds flops of
+one clock domain, so no lockup latch is needed between domains. Each slice
+has two chains of about 1,800 flops on its own scan ports, and the top adds
+two core chains and one config chain. Clock gates take ``scan_en`` on their
+test enable. No chain ends on a synchronizer's first stage.
