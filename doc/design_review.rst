@@ -46,7 +46,7 @@ simulation was run.
      - serious
      - The registers that hold an access in flight have no reset. An access
        caught by a reset completes with correct data or is performed again.
-     - ``+test=reset_sweep``: each reset at its minimum length in each cycle
+     - ``+test=reset_access``: each reset at its minimum length in each cycle
        of a register read and a register write.
    * - R4
      - The spine's column registers are clocked about 260 ps after the clock
@@ -89,7 +89,7 @@ simulation was run.
      - moderate
      - Gate enables are forced on while the core reset is asserted, and the
        minimum reset length counts this.
-     - ``+test=reset_sweep`` from a random start state. The gate-level run
+     - ``+test=reset_access`` from a random start state. The gate-level run
        after a scan load is part of the scan stage (not yet run).
    * - R9
      - The byte-loop budget was derived as about 650 ps, and the bank
@@ -126,7 +126,7 @@ simulation was run.
      - serious
      - The core acknowledges a table, class-map or depth write only 16
        cycles after sending it, when it has reached every slice.
-     - ``+test=reset_sweep``: core reset in each cycle of a table write,
+     - ``+test=reset_traffic``: core reset in each of 48 cycles of a class-map write,
        then traffic that needs the written entry.
    * - R13
      - Clearing ``CTRL.enable`` after beats 0 and 1 of a window leaves it
@@ -135,7 +135,7 @@ simulation was run.
      - moderate
      - Disabling takes effect at a window boundary, and ``drained`` counts
        partial windows.
-     - ``+test=control``: disable in mid-window, then check that the window
+     - ``+test=tables``: disable in mid-window, then check that the window
        completes and ``drained`` rises.
    * - R14
      - In the final revision, the metadata of a window abandoned at the
