@@ -7,11 +7,16 @@ package dpi_pkg;
   localparam int SLICES = 8;
   localparam int COLUMNS = 4;
   localparam int SLOTS = 8;
+  localparam int BEATS = 4;
+  localparam int WORDS = 8;
+  localparam int ORDER_DEPTH = 72;
+  localparam int LOAD_CYCLES = 16;
 
   // widths
   localparam int META_W = 64;
   localparam int RECORD_W = 48;
   localparam int WORD_W = 64;
+  localparam int BEAT_W = 128;
   localparam int STATE_W = 7;
   localparam int CLASS_W = 5;
   localparam int SCAN_CHAINS = 19;
