@@ -1,0 +1,81 @@
+# lobelia_dpi placement
+
+source flow/lib/open.tcl
+source flow/lib/pins.tcl
+source flow/lib/top_pins.tcl
+source flow/lib/top_scan.tcl
+source flow/lib/top_checks.tcl
+set step $::env(PLACE_STEP)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+if {$step eq "global"} {
+  open_top_stage $build_dir/2_floorplan.odb ss
+  set_dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+  # buffer the ports
+  buffer_ports
+
+  # place the cells, then the pins beside the cells they serve
+  global_placement -skip_io -density $place_density
+  place_top_pins
+
+  # place for timing and routability
+  global_placement -timing_driven -routability_driven -density $place_density
+
+  # stitch the chains by location
+  stitch_top_chains
+
+  # checks
+  global_connect
+  estimate_parasitics -placement
+  check_top_setup $report_dir/3_1_check_setup.rpt
+  check_macros
+  check_supplies {VDD VSS} floorplan
+  report_worst_slack -max -digits 1
+  write_stage $build_dir/3_1_place_global.odb
+  exit
+}
+
+open_top_stage $build_dir/3_1_place_global.odb ss
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# repair slew, capacitance and fan-out, then legalize
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# repair setup with estimated wires, then legalize again
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+# checks
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+check_top_setup $report_dir/3_check_setup.rpt
+
+# reports
+report_cells $report_dir/3_cells.rpt
+report_timing $report_dir/3_timing.rpt
+write_layout_image $report_dir/3_place.png
+write_stage $build_dir/3_place.odb
+
+# estimate congestion by a global route
+# The routes stay out of the stage database, since routing starts afresh
+# after the clock tree.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+tee -file $report_dir/3_global_route.rpt \
+  {global_route -allow_congestion -congestion_report_file $report_dir/3_congestion.rpt -verbose}
+set overflow [regexp -inline {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} [exec cat $report_dir/3_global_route.rpt]]
+puts "congestion: overflow [lindex $overflow 3] (horizontal [lindex $overflow 1], vertical [lindex $overflow 2])"
+
+# picture the congestion of the spine
+gui::show "source flow/lobelia_dpi/congestion_image.tcl" false
