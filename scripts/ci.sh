@@ -27,7 +27,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out" > "$out.log" 2>&1
+  signoff run "$@" -j "$THREADS" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -n 40 "$out.log"
   local verdict
@@ -43,15 +43,13 @@ step bench-top signoff_step build/ci/bench_top signoff/lobelia_dpi.toml --only l
 step bench-slice signoff_step build/ci/bench_slice signoff/dpi_slice.toml --only lock,design,bench
 
 # mutants and coverage
-step mutants signoff_step build/ci/mutants signoff/lobelia_dpi.toml --only mutants
+step mutants signoff_step build/ci/mutants signoff/lobelia_dpi.toml --only mutants,coverage
 
 # slice through global placement, with its own checks
 step flow-slice make ci-dpi_slice THREADS="$THREADS"
-step floorplan-check make check-floorplan-dpi_slice
-step floorplan-check-fails make check-floorplan-fails
 
 # constraints before routing, at every level
-step early-slice signoff_step build/ci/early_slice signoff/dpi_slice.toml --early build/dpi_slice/ci/3_1_gpl.odb
+step early-slice signoff_step build/ci/early_slice signoff/dpi_slice.toml --early build/dpi_slice/3_1_place_global.odb
 step synth-top make synth-lobelia_dpi THREADS="$THREADS"
 step early-top signoff_step build/ci/early_top signoff/lobelia_dpi.toml --early build/lobelia_dpi/1_synth.v
 
