@@ -1,0 +1,78 @@
+Run records
+===========
+
+Each row is one run of the flow that decided something. Its record, with the
+tool's own lines, the picture and the figures before and after, is the page
+of the same name in this folder. Slack is at SS in ``func`` with the 5%
+derates, 10% on the SRAMs and the specification's uncertainties. Before the
+clock tree, clocks are ideal and wires are estimated from placement, and
+every figure that passes through an SRAM or the slice abstract is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``dpi_slice_synth``
+     - de9cb5c
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2,919 um2 of cells, 25,485 cells
+   * - ``dpi_slice_place``
+     - dd9648b
+     - placement
+     - +128.7
+     - 0
+     - not timed
+     - 0 (separate global route)
+     - not routed
+     - 64.7% of the slice core, 24,444 cells
+   * - ``lobelia_dpi_synth``
+     - 87e2123
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2,587 um2 of cells, 20,043 cells
+   * - ``lobelia_dpi_floorplan``
+     - 167688d
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - die 540 by 270 um
+   * - ``lobelia_dpi_place``
+     - 167688d
+     - placement
+     - +1.1
+     - 0
+     - not timed
+     - 0 (estimate)
+     - not routed
+     - 54.7% flat, 20,968 cells
+
+Sizing
+------
+
+``ENGINES`` is 2. With two engines a slice places at 24,444 cells and the
+block at 8 x 24,444 + 20,968 = 216,520 cells, against about 27,000 a slice
+and 231,000 in all in the requirements. One engine would remove one of the
+two engines with its banks, about a third of the slice's logic, and take the
+block further from both figures. The count is reported as it comes, with no
+logic added or removed to meet the estimate.
