@@ -130,93 +130,113 @@ module dpi_dispatch
       open_column_q <= choice_column_q;
   end
 
-  // decode the column actions
-  logic [COLUMNS-1:0]                         busy_q;
-  logic [COLUMNS-1:0]                         row_q;
-  logic [COLUMNS-1:0][3:0]                    word_q;
-  logic [COLUMNS-1:0][BEATS-1:0]              written_q;
-  logic [COLUMNS-1:0][BEATS-1:0][BEAT_W-1:0]  stage_q;
-  logic [COLUMNS-1:0]                         header_send;
-  logic [COLUMNS-1:0]                         word_send;
-  logic [COLUMNS-1:0]                         column_commit;
-  logic [COLUMNS-1:0]                         column_abort;
-  logic [COLUMNS-1:0][BEATS-1:0]              stage_write;
-  logic [COLUMNS-1:0][WORD_W-1:0]             stage_word;
+  // column of the next beat, and the next choice
+  logic [1:0] open_column_next;
+  logic [1:0] choice_column_next;
+  logic       choice_ok_next;
+  logic       restart_taken;
 
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      header_send[c] = start_go & (choice_column_q == 2'(c));
-      column_commit[c] = commit & (open_column_q == 2'(c));
-      column_abort[c] = restart_abort & (open_column_q == 2'(c));
+  assign open_column_next = start_go ? choice_column_q : open_column_q;
+  assign restart_taken = take & win_first & (expect_q != 2'd0);
 
-      // Send the next data word once its beat is staged. Nothing follows an abort.
-      word_send[c] = busy_q[c] & !word_q[c][3] & written_q[c][word_q[c][2:1]] & !column_abort[c];
+  // Run the columns. Row r of column c is slice 2c+r.
+  logic [COLUMNS-1:0]             busy_q;
+  logic [COLUMNS-1:0]             row_q;
+  logic [COLUMNS-1:0]             header_send;
 
-      stage_write[c][0] = header_send[c];
-      for (int k = 1; k < BEATS; k++)
-        stage_write[c][k] = data_beat & (open_column_q == 2'(c)) & (in_expect_q == 2'(k));
+  for (genvar c = 0; c < COLUMNS; c++) begin : columns
+    logic                          header_send_q;
+    logic [BEATS-1:1]              beat_write_q;
+    logic                          commit_q;
+    logic                          abort_q;
+    logic [3:0]                    word_q;
+    logic [BEATS-1:0]              written_q;
+    logic [BEATS-1:0][BEAT_W-1:0]  stage_q;
+    logic [BEATS-1:0]              stage_write;
+    logic [BEAT_W-1:0]             stage_beat;
+    logic [WORD_W-1:0]             stage_word;
+    logic                          word_send;
+    logic                          column_commit;
+    logic                          column_abort;
 
-      if (word_q[c][0])
-        stage_word[c] = stage_q[c][word_q[c][2:1]][BEAT_W-1:WORD_W];
-      else
-        stage_word[c] = stage_q[c][word_q[c][2:1]][WORD_W-1:0];
-    end
-  end
-
-  // stage the beats
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++)
-      for (int k = 0; k < BEATS; k++)
-        if (stage_write[c][k])
-          stage_q[c][k] <= in_data_q;
-  end
-
-  // sequence the columns
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy_q <= '0;
-      row_q <= '0;
-      word_q <= '0;
-      written_q <= '0;
-    end
-    else begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        if (header_send[c]) begin
-          busy_q[c] <= 1'b1;
-          row_q[c] <= choice_row_q;
-          word_q[c] <= 4'd0;
-          written_q[c] <= 4'b0001;
-        end
-        else begin
-          if (column_abort[c] | (word_send[c] & (word_q[c] == 4'(WORDS - 1))))
-            busy_q[c] <= 1'b0;
-          if (word_send[c])
-            word_q[c] <= word_q[c] + 4'd1;
-          written_q[c] <= written_q[c] | stage_write[c];
-        end
+    // Decode the column actions at the port, one cycle ahead, so that the
+    // column takes its controls straight from registers over the spine.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        header_send_q <= 1'b0;
+        beat_write_q <= '0;
+        commit_q <= 1'b0;
+        abort_q <= 1'b0;
+      end
+      else begin
+        header_send_q <= ((take & win_first) | hold) & choice_ok_next & (choice_column_next == 2'(c));
+        for (int k = 1; k < BEATS; k++)
+          beat_write_q[k] <= take & !win_first & (expect_q == 2'(k)) & (open_column_next == 2'(c));
+        commit_q <= take & !win_first & (expect_q == 2'd3) & (open_column_next == 2'(c));
+        abort_q <= restart_taken & (open_column_next == 2'(c));
       end
     end
-  end
 
-  // drive the column links
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
+    assign header_send[c] = header_send_q;
+    assign column_commit = commit_q;
+    assign column_abort = abort_q;
+
+    // Send the next data word once its beat is staged. Nothing follows an abort.
+    assign word_send = busy_q[c] & !word_q[3] & written_q[word_q[2:1]] & !column_abort;
+
+    // stage the beats
+    assign stage_write[0] = header_send[c];
+
+    assign stage_write[BEATS-1:1] = beat_write_q;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < BEATS; k++)
+        if (stage_write[k])
+          stage_q[k] <= in_data_q;
+    end
+
+    assign stage_beat = stage_q[word_q[2:1]];
+    assign stage_word = word_q[0] ? stage_beat[BEAT_W-1:WORD_W] : stage_beat[WORD_W-1:0];
+
+    // sequence the window
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy_q[c] <= 1'b0;
+        row_q[c] <= 1'b0;
+        word_q <= '0;
+        written_q <= '0;
+      end
+      else if (header_send[c]) begin
+        busy_q[c] <= 1'b1;
+        row_q[c] <= choice_row_q;
+        word_q <= '0;
+        written_q <= 4'b0001;
+      end
+      else begin
+        if (column_abort | (word_send & (word_q == 4'(WORDS - 1))))
+          busy_q[c] <= 1'b0;
+        if (word_send)
+          word_q <= word_q + 4'd1;
+        written_q <= written_q | stage_write;
+      end
+    end
+
+    // drive the column link
+    always_ff @(posedge clk) begin
       if (in_cfg_q | header_send[c])
         link_data[c] <= in_meta_q;
       else
-        link_data[c] <= stage_word[c];
+        link_data[c] <= stage_word;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_kind <= '0;
-      link_valid <= '0;
-      link_commit <= '0;
-      link_abort <= '0;
-    end
-    else begin
-      for (int c = 0; c < COLUMNS; c++) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_kind[c] <= KIND_DATA;
+        link_valid[2*c+1:2*c] <= 2'b00;
+        link_commit[2*c+1:2*c] <= 2'b00;
+        link_abort[2*c+1:2*c] <= 2'b00;
+      end
+      else begin
         if (in_cfg_q)
           link_kind[c] <= in_cfg_kind_q;
         else if (header_send[c])
@@ -227,9 +247,9 @@ module dpi_dispatch
         for (int r = 0; r < 2; r++) begin
           link_valid[2*c+r] <= in_cfg_q
                              | (header_send[c] & (choice_row_q == 1'(r)))
-                             | (word_send[c] & (row_q[c] == 1'(r)));
-          link_commit[2*c+r] <= column_commit[c] & (row_q[c] == 1'(r));
-          link_abort[2*c+r] <= column_abort[c] & (row_q[c] == 1'(r));
+                             | (word_send & (row_q[c] == 1'(r)));
+          link_commit[2*c+r] <= column_commit & (row_q[c] == 1'(r));
+          link_abort[2*c+r] <= column_abort & (row_q[c] == 1'(r));
         end
       end
     end
@@ -277,9 +297,7 @@ module dpi_dispatch
   logic                             top_pick;
   logic [COUNT_W-1:0]               low_score;
   logic [COUNT_W-1:0]               high_score;
-  logic [1:0]                       choice_column_next;
   logic                             choice_row_next;
-  logic                             choice_ok_next;
 
   // A column whose header goes out in this cycle is no longer free.
   always_comb begin
@@ -301,6 +319,7 @@ module dpi_dispatch
   assign top_pick = high_score > low_score;
   assign choice_column_next = top_pick ? {1'b1, high_pick} : {1'b0, low_pick};
   assign choice_row_next = pair_row[choice_column_next];
+
   // Take the choice flag from a plain OR, because it feeds the input ready.
   assign choice_ok_next = |(column_free & credit_any);
 
@@ -318,14 +337,12 @@ module dpi_dispatch
   end
 
   // decide the input ready
-  logic restart_taken;
   logic hold_next;
   logic ready_next;
 
   // Ready is registered, so it is decided for the edge after next. A
   // beat 0 due then needs a free column already in the current choice.
   // A restart taken now is held when the choice being made has no column.
-  assign restart_taken = take & win_first & (expect_q != 2'd0);
   assign hold_next = hold | (restart_taken & !choice_ok_next);
   assign ready_next = !hold_next & ((expect_next != 2'd0) | (enable & choice_ok_q));
 

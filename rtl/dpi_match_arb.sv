@@ -93,15 +93,19 @@ module dpi_match_arb
     end
   end
 
-  // register the output
+  // register the output behind a skid register
   logic                 out_free;
   logic                 take;
+  logic                 skid_valid_q;
+  logic [RECORD_W-1:0]  skid_data_q;
   logic                 match_valid_q;
   logic [RECORD_W-1:0]  match_data_q;
   logic [RECORD_W-1:0]  grant_data;
 
+  // Take a record whenever the skid register is empty, so that
+  // match_ready reaches only the output and skid registers.
   assign out_free = !match_valid_q | match_ready;
-  assign take = (request != '0) & out_free;
+  assign take = (request != '0) & !skid_valid_q;
 
   always_comb begin
     grant_data = '0;
@@ -113,20 +117,27 @@ module dpi_match_arb
     if (!rst_n) begin
       last_column_q <= 2'd0;
       taken_q <= '0;
+      skid_valid_q <= 1'b0;
       match_valid_q <= 1'b0;
     end
     else begin
       if (take)
         last_column_q <= grant_column;
       taken_q <= grant & {COLUMNS{take}};
+      if (skid_valid_q)
+        skid_valid_q <= !out_free;
+      else
+        skid_valid_q <= take & !out_free;
       if (out_free)
-        match_valid_q <= request != '0;
+        match_valid_q <= skid_valid_q | take;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!skid_valid_q)
+      skid_data_q <= grant_data;
     if (out_free)
-      match_data_q <= grant_data;
+      match_data_q <= skid_valid_q ? skid_data_q : grant_data;
   end
 
   // Gate valid with the synchronized reset so that it falls as soon as the

@@ -30,70 +30,62 @@ module dpi_meta_merge
   localparam int QUEUE_DEPTH = ORDER_DEPTH - 1;
   localparam int QUEUE_W = $clog2(ORDER_DEPTH);
 
-  // keep the row order of each column
-  logic [COLUMNS-1:0][ROW_DEPTH-1:0] row_fifo_q;
-  logic [COLUMNS-1:0][ROW_W-1:0]     row_write_q;
-  logic [COLUMNS-1:0][ROW_W-1:0]     row_read_q;
-  logic [COLUMNS-1:0][ROW_W:0]       row_count_q;
-  logic [COLUMNS-1:0]                row_push;
-  logic [COLUMNS-1:0]                next_row;
-
   // take metadata into the column registers
-  logic [SLICES-1:0]                 slice_ready_q;
-  logic [COLUMNS-1:0]                column_valid_q;
-  logic [COLUMNS-1:0][META_W-1:0]    column_data_q;
-  logic [COLUMNS-1:0]                taken_q;
-  logic [COLUMNS-1:0]                transfer;
-  logic [COLUMNS-1:0]                column_valid_next;
-  logic [COLUMNS-1:0]                offer;
+  logic [SLICES-1:0]               slice_ready_q;
+  logic [COLUMNS-1:0]              column_valid_q;
+  logic [COLUMNS-1:0][META_W-1:0]  column_data_q;
+  logic [COLUMNS-1:0]              taken_q;
 
-  // Each column takes metadata only from the slice that holds its oldest
-  // window, which is the head of its row order.
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      row_push[c] = order_push & (order_slice[2:1] == 2'(c));
-      transfer[c] = (slice_ready_q[2*c] & slice_valid[2*c]) | (slice_ready_q[2*c+1] & slice_valid[2*c+1]);
-      column_valid_next[c] = transfer[c] | (column_valid_q[c] & !taken_q[c]);
-      if (row_count_q[c] != '0)
-        next_row[c] = row_fifo_q[c][row_read_q[c]];
-      else
-        next_row[c] = order_slice[0];
-      offer[c] = !column_valid_next[c] & ((row_count_q[c] != '0) | row_push[c]);
+  for (genvar c = 0; c < COLUMNS; c++) begin : columns
+    logic [ROW_DEPTH-1:0]  row_fifo_q;
+    logic [ROW_W-1:0]      row_write_q;
+    logic [ROW_W-1:0]      row_read_q;
+    logic [ROW_W:0]        row_count_q;
+    logic                  row_push;
+    logic                  next_row;
+    logic                  transfer;
+    logic                  column_valid_next;
+    logic                  offer;
+
+    // Keep the row order of the column. Row r of column c is slice 2c+r.
+    assign row_push = order_push & (order_slice[2:1] == 2'(c));
+
+    always_ff @(posedge clk) begin
+      if (row_push)
+        row_fifo_q[row_write_q] <= order_slice[0];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++)
-      if (row_push[c])
-        row_fifo_q[c][row_write_q[c]] <= order_slice[0];
-  end
+    // Take metadata only from the slice that holds the column's oldest
+    // window, which is the head of its row order.
+    assign transfer = (slice_ready_q[2*c] & slice_valid[2*c]) | (slice_ready_q[2*c+1] & slice_valid[2*c+1]);
+    assign column_valid_next = transfer | (column_valid_q[c] & !taken_q[c]);
+    assign next_row = (row_count_q != '0) ? row_fifo_q[row_read_q] : order_slice[0];
+    assign offer = !column_valid_next & ((row_count_q != '0) | row_push);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_write_q <= '0;
-      row_read_q <= '0;
-      row_count_q <= '0;
-      slice_ready_q <= '0;
-      column_valid_q <= '0;
-    end
-    else begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        row_write_q[c] <= row_write_q[c] + ROW_W'(row_push[c]);
-        row_read_q[c] <= row_read_q[c] + ROW_W'(transfer[c]);
-        row_count_q[c] <= row_count_q[c] + (ROW_W + 1)'(row_push[c]) - (ROW_W + 1)'(transfer[c]);
-        slice_ready_q[2*c] <= offer[c] & !next_row[c];
-        slice_ready_q[2*c+1] <= offer[c] & next_row[c];
-        column_valid_q[c] <= column_valid_next[c];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_write_q <= '0;
+        row_read_q <= '0;
+        row_count_q <= '0;
+        slice_ready_q[2*c+1:2*c] <= 2'b00;
+        column_valid_q[c] <= 1'b0;
+      end
+      else begin
+        row_write_q <= row_write_q + ROW_W'(row_push);
+        row_read_q <= row_read_q + ROW_W'(transfer);
+        row_count_q <= row_count_q + (ROW_W + 1)'(row_push) - (ROW_W + 1)'(transfer);
+        slice_ready_q[2*c] <= offer & !next_row;
+        slice_ready_q[2*c+1] <= offer & next_row;
+        column_valid_q[c] <= column_valid_next;
       end
     end
-  end
 
-  // Ready is offered only while the column register is free, so the data
-  // can load whenever it is offered.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++)
+    // Ready is offered only while the column register is free, so the data
+    // can load whenever it is offered.
+    always_ff @(posedge clk) begin
       if (slice_ready_q[2*c] | slice_ready_q[2*c+1])
         column_data_q[c] <= slice_ready_q[2*c+1] ? slice_data[2*c+1] : slice_data[2*c];
+    end
   end
 
   assign slice_ready = slice_ready_q;
@@ -116,6 +108,8 @@ module dpi_meta_merge
   logic [META_W-1:0]           bus_data;
   logic                        bus_take;
   logic                        out_free;
+  logic                        skid_valid_q;
+  logic [META_W-1:0]           skid_data_q;
   logic                        meta_valid_q;
   logic [META_W-1:0]           meta_data_q;
 
@@ -128,8 +122,10 @@ module dpi_meta_merge
       bus_data = bus_data | (column_data_q[c] & {META_W{turn_q[c]}});
   end
 
+  // Take from the bus whenever the skid register is empty, so that
+  // meta_ready reaches only the output and skid registers.
   assign out_free = !meta_valid_q | meta_ready;
-  assign bus_take = bus_valid & out_free;
+  assign bus_take = bus_valid & !skid_valid_q;
 
   assign queue_empty = queue_count_q == '0;
   assign head_load = bus_take | (turn_q == '0);
@@ -159,6 +155,7 @@ module dpi_meta_merge
       queue_count_q <= '0;
       turn_q <= '0;
       taken_q <= '0;
+      skid_valid_q <= 1'b0;
       meta_valid_q <= 1'b0;
     end
     else begin
@@ -169,14 +166,21 @@ module dpi_meta_merge
       queue_count_q <= queue_count_q + QUEUE_W'(queue_push) - QUEUE_W'(queue_pop);
       turn_q <= turn_next;
       taken_q <= turn_q & {COLUMNS{bus_take}};
+      if (skid_valid_q)
+        skid_valid_q <= !out_free;
+      else
+        skid_valid_q <= bus_take & !out_free;
       if (out_free)
-        meta_valid_q <= bus_valid;
+        meta_valid_q <= skid_valid_q | bus_take;
     end
   end
 
+  // register the output behind a skid register
   always_ff @(posedge clk) begin
+    if (!skid_valid_q)
+      skid_data_q <= bus_data;
     if (out_free)
-      meta_data_q <= bus_data;
+      meta_data_q <= skid_valid_q ? skid_data_q : bus_data;
   end
 
   // Gate valid with the synchronized reset so that it falls as soon as the
@@ -184,6 +188,6 @@ module dpi_meta_merge
   assign meta_valid = meta_valid_q & rst_n;
   assign meta_data = meta_data_q;
   assign sent = meta_valid & meta_ready;
-  assign idle = (turn_q == '0) & !meta_valid_q;
+  assign idle = (turn_q == '0) & !skid_valid_q & !meta_valid_q;
 
 endmodule
