@@ -66,6 +66,15 @@ estimate.
      - 0 (estimate)
      - not routed
      - 54.7% flat, 20,968 cells
+   * - ``lobelia_dpi_place_skid``
+     - 1d09de3
+     - placement
+     - +53.9
+     - 0
+     - not timed
+     - 0 (estimate)
+     - not routed
+     - 20,777 cells
 
 Sizing
 ------
