@@ -46,6 +46,7 @@
       "+test=reset_traffic",
       "+test=reset_access",
       "+test=tables",
+      "+test=test_mode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

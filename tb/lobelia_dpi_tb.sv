@@ -24,6 +24,8 @@ module lobelia_dpi_tb;
   // beat flags in the case files
   localparam int FLAG_FIRST = 208;
   localparam int FLAG_SEGMENT = 209;
+  localparam int FLAG_STRAY = 210;
+  localparam int FLAG_ABORTS = 211;
 
   localparam int MAX_BEATS = 4096;
   localparam int MAX_WINDOWS = 1024;
@@ -39,11 +41,11 @@ module lobelia_dpi_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 8;
 
-  // Ports are judged quiet only from this many edges after a reset is
-  // asserted, because the reset reaches the port registers through the
-  // two-flop synchronizer.
-  localparam int CORE_RESET_GRACE = 4;
-  localparam int CFG_RESET_GRACE = 3;
+  // Ports must be quiet by the fourth core edge, or the third config edge,
+  // after a reset pin falls. Test mode bypasses the two-flop synchronizers,
+  // which takes two edges off each.
+  int core_grace = 3;
+  int cfg_grace = 2;
 
   localparam real CFG_PERIOD = 4.0;
 
@@ -72,6 +74,7 @@ module lobelia_dpi_tb;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic scan_mode = 1'b0;
   logic [18:0] scan_out;
 
   lobelia_dpi dut (
@@ -97,7 +100,7 @@ module lobelia_dpi_tb;
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(19'd0),
     .scan_out(scan_out)
   );
@@ -153,6 +156,7 @@ module lobelia_dpi_tb;
   int latency [MAX_WINDOWS];
   int metas_seen = 0;
   int records_seen = 0;
+  int frame_errors_seen = 0;
   longint last_win_ready_cycle = 0;
 
   // stimulus controls
@@ -262,9 +266,9 @@ module lobelia_dpi_tb;
   always @(posedge core_clk) begin
     if (checking) begin
       if (win_valid && win_ready) begin
-        if (core_quiet)
-          fail("win_ready high during the core reset");
         last_taken_beat = drive_index;
+        if (beats[drive_index][FLAG_STRAY] || beats[drive_index][FLAG_ABORTS])
+          frame_errors_seen++;
         if (beats[drive_index][FLAG_FIRST]) begin
           int window;
           window = int'(beats[drive_index][207:192]);
@@ -277,8 +281,9 @@ module lobelia_dpi_tb;
         meta_arrived(meta_data);
       if (match_valid && match_ready)
         record_arrived(match_data);
-      if (core_quiet && (meta_valid || match_valid))
-        fail("meta_valid or match_valid high during the core reset");
+      if (core_quiet && (win_ready || meta_valid || match_valid))
+        fail($sformatf("core ports not quiet in the core reset: win_ready %b meta_valid %b match_valid %b",
+                       win_ready, meta_valid, match_valid));
     end
     if (win_ready)
       last_win_ready_cycle = cycle;
@@ -429,7 +434,7 @@ module lobelia_dpi_tb;
     #(core_period * 0.3);
     core_rst_n = 1'b0;
     abandon = 1'b1;
-    repeat (CORE_RESET_GRACE) @(posedge core_clk);
+    repeat (core_grace) @(posedge core_clk);
     @(negedge core_clk);
     core_quiet = 1'b1;
 
@@ -437,7 +442,7 @@ module lobelia_dpi_tb;
     meta_next = taken_last + 1;
     record_floor = taken_last + 1;
     records_due = 0;
-    repeat (cycles - CORE_RESET_GRACE) @(posedge core_clk);
+    repeat (cycles - core_grace) @(posedge core_clk);
     #(core_period * 0.3);
     core_quiet = 1'b0;
     core_rst_n = 1'b1;
@@ -447,10 +452,10 @@ module lobelia_dpi_tb;
     @(posedge cfg_clk);
     #(CFG_PERIOD * 0.45);
     cfg_rst_n = 1'b0;
-    repeat (CFG_RESET_GRACE) @(posedge cfg_clk);
+    repeat (cfg_grace) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_quiet = 1'b1;
-    repeat (cycles - CFG_RESET_GRACE) @(posedge cfg_clk);
+    repeat (cycles - cfg_grace) @(posedge cfg_clk);
     #(CFG_PERIOD * 0.45);
     cfg_quiet = 1'b0;
     cfg_rst_n = 1'b1;
@@ -594,6 +599,15 @@ module lobelia_dpi_tb;
     load_writes("tables_base");
   endtask
 
+  function automatic int frame_errors_in(input int first_beat, input int end_beat);
+    int count;
+    count = 0;
+    for (int i = first_beat; i < end_beat; i++)
+      if (beats[i][FLAG_STRAY] || beats[i][FLAG_ABORTS])
+        count++;
+    return count;
+  endfunction
+
   task automatic check_frame_errors(input int expected);
     expect_register(FRAME_ERRORS, 32'hFFFFFFFF, expected, "FRAME_ERRORS");
   endtask
@@ -601,6 +615,61 @@ module lobelia_dpi_tb;
   task automatic check_counters();
     expect_register(WINDOWS, 32'hFFFFFFFF, metas_seen, "WINDOWS");
     expect_register(RECORDS, 32'hFFFFFFFF, records_seen, "RECORDS");
+  endtask
+
+  // Counter writes in the cycles of a count
+
+  function automatic int events_seen(input logic [15:0] address);
+    case (address)
+      FRAME_ERRORS: return frame_errors_seen;
+      WINDOWS: return metas_seen;
+      default: return records_seen;
+    endcase
+  endfunction
+
+  int clear_from;
+  int clear_to;
+
+  // Clear a counter while its events stream, noting the events seen when the
+  // request rises and when the acknowledge rises
+  task automatic clear_counter(input logic [15:0] address, input string name);
+    logic [31:0] unused;
+    longint request_cycle;
+    fork
+      reg_access(1'b1, address, 32'h0, unused);
+      begin
+        wait (reg_req);
+        clear_from = events_seen(address);
+        request_cycle = cycle;
+        wait (reg_ack);
+        clear_to = events_seen(address);
+        $display("[tb] %s cleared with %0d counts in the %0d core cycles of the write", name,
+                 clear_to - clear_from, cycle - request_cycle);
+      end
+    join
+  endtask
+
+  // The write wins over a count in its cycle, so the counter holds what came
+  // after the write: at least the events after the acknowledge, at most those
+  // after the request.
+  task automatic check_cleared(input logic [15:0] address, input string name);
+    logic [31:0] data;
+    int value;
+    int total;
+    reg_read(address, data);
+    value = int'(data);
+    total = events_seen(address);
+    $display("[tb] %s reads %0d, %0d to %0d expected", name, value, total - clear_to, total - clear_from);
+    if (value < total - clear_to || value > total - clear_from)
+      fail($sformatf("%s reads %0d after a write amid counts, expected %0d to %0d", name, value,
+                     total - clear_to, total - clear_from));
+
+    // count on from the value read
+    case (address)
+      FRAME_ERRORS: frame_errors_seen = value;
+      WINDOWS: metas_seen = value;
+      default: records_seen = value;
+    endcase
   endtask
 
   //--------------------------------------------------------------------------
@@ -731,7 +800,18 @@ module lobelia_dpi_tb;
     $display("[tb] framing: clean traffic");
     drive_segment(2);
     wait_idle(6000, "framing");
-    check_frame_errors(expected_frame_errors);
+    check_frame_errors(frame_errors_in(1, segment_start[3]));
+
+    $display("[tb] framing: stray beats back to back, with FRAME_ERRORS written among them");
+    fork
+      drive_segment(3);
+      begin
+        wait (drive_index >= segment_start[3] + 2);
+        clear_counter(FRAME_ERRORS, "FRAME_ERRORS");
+      end
+    join
+    wait_idle(2000, "stray beats");
+    check_cleared(FRAME_ERRORS, "FRAME_ERRORS");
     reg_write(FRAME_ERRORS, 32'h1234);
     check_frame_errors(0);
     check_counters();
@@ -768,9 +848,11 @@ module lobelia_dpi_tb;
         if (taken_last + 1 > 72)
           fail($sformatf("%0d windows taken with meta_ready low, more than the block can hold", taken_last + 1));
         meta_ready_mode = READY_ON;
+        clear_counter(WINDOWS, "WINDOWS");
       end
     join
     wait_idle(3000, "metadata stall");
+    check_cleared(WINDOWS, "WINDOWS");
 
     // event logger stalls, with record-dense windows
     match_ready_mode = READY_OFF;
@@ -779,9 +861,11 @@ module lobelia_dpi_tb;
       begin
         hold_low("match_ready", 1500);
         match_ready_mode = READY_ON;
+        clear_counter(RECORDS, "RECORDS");
       end
     join
     wait_idle(6000, "record stall");
+    check_cleared(RECORDS, "RECORDS");
 
     // both outputs in long random bursts
     meta_ready_mode = READY_BURSTS;
@@ -789,6 +873,24 @@ module lobelia_dpi_tb;
     burst_max = 300;
     drive_segment(2);
     wait_idle(20000, "bursts");
+
+    // Short windows queue one behind another on an engine, and short bursts
+    // of match_ready stall and restart the engines with several in flight.
+    // The second segment mixes in long windows, which keep the record queues
+    // of every slice full.
+    for (int segment = 3; segment <= 4; segment++) begin
+      meta_ready_mode = READY_ON;
+      match_ready_mode = READY_OFF;
+      fork
+        drive_segment(segment);
+        begin
+          wait_core(300);
+          burst_max = 6;
+          match_ready_mode = READY_BURSTS;
+        end
+      join
+      wait_idle(8000, $sformatf("short windows of segment %0d", segment));
+    end
     meta_ready_mode = READY_ON;
     match_ready_mode = READY_ON;
     wait_core(20);
@@ -804,7 +906,7 @@ module lobelia_dpi_tb;
       drive_segment(segment);
       begin
         wait_core(delay);
-        $display("[tb] reset_traffic: %0s reset at %0d windows taken",
+        $display("[tb] %0s: %0s reset at %0d windows taken", test,
                  core && config_too ? "core and config" : core ? "core" : "config", taken_last + 1);
         fork
           if (core) core_reset(CORE_RESET_CYCLES);
@@ -1050,6 +1152,39 @@ module lobelia_dpi_tb;
   //--------------------------------------------------------------------------
   // tables: refused table writes, disable mid-window, drain and update
 
+  // Drop a table write with a config reset inside a long core reset, and
+  // stage a different word while the core is still held in reset. The bank
+  // word must be the old one or the staged one at the write, never the new.
+  task automatic dropped_table_write(input int delay);
+    logic [31:0] unused;
+    logic [31:0] staged_lo;
+    bit dropped;
+    staged_lo = writes[1][31:0];
+    reg_write(TABLE_LO, staged_lo);
+    reg_write(TABLE_HI, writes[2][31:0]);
+    fork
+      begin
+        reg_access(1'b1, TABLE_WRITE, writes[3][31:0], unused);
+        dropped = access_dropped;
+      end
+      begin
+        wait (reg_req);
+        repeat (delay) @(posedge core_clk);
+        fork
+          core_reset(6 * CORE_RESET_CYCLES);
+          begin
+            cfg_reset(CFG_RESET_CYCLES);
+            reg_write(TABLE_LO, ~staged_lo);
+          end
+        join
+      end
+    join
+    abandon = 1'b0;
+    $display("[tb] tables: table write %0s %0d core cycles after its request, TABLE_LO written in the core reset",
+             dropped ? "dropped" : "completed", delay);
+    expect_register(TABLE_LO, 32'hFFFFFFFF, ~staged_lo, "TABLE_LO written in the core reset");
+  endtask
+
   task automatic test_tables();
     logic [31:0] data;
     int held;
@@ -1176,6 +1311,92 @@ module lobelia_dpi_tb;
     expect_register(TABLE_LO, 32'hFFFFFFFF, 32'h1357_9BDF, "TABLE_LO");
     expect_register(TABLE_HI, 32'hFFFFFFFF, 32'h0246_8ACE, "TABLE_HI");
     expect_register(STATUS, 32'hFFFFFFFF, 32'h1, "STATUS disabled and drained");
+
+    // G: dropped table writes, each checked by a window through the word
+    $readmemh("tests/cases/tables_dropped.hex", writes);
+    for (int step = 0; step < 3; step++) begin
+      dropped_table_write(6 + 4 * step);
+      enable_scanning();
+      resync(6 + step);
+      drive_segment(6 + step);
+      wait_idle(1000, $sformatf("window after table write %0d dropped in a core reset", step));
+      reg_write(CTRL, 32'h0);
+      wait_drained("after a dropped table write");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // test_mode: scan_mode set and scan_en low, resets straight through
+
+  // Hold reg_req after reg_ack, and assert the config reset while reg_ack is high
+  task automatic reset_under_ack();
+    int wait_cycles;
+    @(negedge cfg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = CTRL;
+    wait_cycles = 0;
+    while (!reg_ack && wait_cycles < 3000) begin
+      @(negedge cfg_clk);
+      wait_cycles++;
+    end
+    if (!reg_ack)
+      fail("no reg_ack for a read of CTRL");
+    repeat (3) @(negedge cfg_clk);
+    if (!reg_ack)
+      fail("reg_ack fell while reg_req was held high");
+    $display("[tb] test_mode: config reset with reg_ack high");
+    fork
+      cfg_reset(CFG_RESET_CYCLES);
+      begin
+        wait (!cfg_rst_n);
+        reg_req = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_test_mode();
+    load_case("test_mode");
+    scan_mode = 1'b1;
+    core_grace = 1;
+    cfg_grace = 0;
+    $display("[tb] test_mode: scan_mode 1, scan_en 0");
+    start_up(24, 10);
+    load_tables();
+    enable_scanning();
+    resync(0);
+    meta_ready_mode = READY_RANDOM;
+    match_ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+
+    // core reset in mid-traffic
+    traffic_reset(0, 100, 1'b1, 1'b0);
+    access_after_reset("core");
+    abandon = 1'b0;
+
+    // core reset with metadata waiting at the output
+    resync(1);
+    meta_ready_mode = READY_OFF;
+    traffic_reset(1, 200, 1'b1, 1'b0);
+    meta_ready_mode = READY_RANDOM;
+    access_after_reset("core");
+    abandon = 1'b0;
+
+    // config reset with reg_ack high, then both resets in mid-traffic
+    reset_under_ack();
+    access_after_reset("config");
+    resync(2);
+    traffic_reset(2, 100, 1'b1, 1'b1);
+    access_after_reset("core and config");
+    abandon = 1'b0;
+
+    // clean traffic, counted from the last reset
+    metas_seen = 0;
+    records_seen = 0;
+    resync(3);
+    drive_segment(3);
+    wait_idle(4000, "traffic in test mode");
+    check_counters();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1222,6 +1443,7 @@ module lobelia_dpi_tb;
       "reset_traffic": begin watchdog_cycles = 60000; test_reset_traffic(); end
       "reset_access": begin watchdog_cycles = 200000; test_reset_access(); end
       "tables": begin watchdog_cycles = 60000; test_tables(); end
+      "test_mode": begin watchdog_cycles = 40000; test_test_mode(); end
       "random": begin watchdog_cycles = 60000; test_random(); end
       default: fail($sformatf("unknown test %s", test));
     endcase

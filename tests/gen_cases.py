@@ -68,6 +68,18 @@ UPDATE_WRITES, UPDATE_TABLES = table_update()
 SWEEP_WRITES = [(model.REG_CLASS_WRITE, (OTHER_CLASSES[0] if step % 2 == 0 else PATTERN_CLASSES[ord("x")]) << 8 | ord("z"))
                 for step in range(48)]
 
+
+def dropped_write():
+    """Restaging of the bank word that holds the start state's entries for classes 0 and 1."""
+    bank, word, _ = model.Tables.place(START, PATTERN_CLASSES[ord("e")])
+    value = UPDATE_TABLES.words[(bank, word)]
+    return [(model.REG_TABLE_LO, value & 0xFFFFFFFF),
+            (model.REG_TABLE_HI, value >> 32),
+            (model.REG_TABLE_WRITE, bank << 8 | word)]
+
+
+DROPPED_WRITES = dropped_write()
+
 # writes that must be refused while enabled or not drained
 BAD_WRITES = [(model.REG_TABLE_LO, 0xFFFFFFFF),
               (model.REG_TABLE_HI, 0xFFFFFFFF),
@@ -353,6 +365,11 @@ def framing(rng):
     framing_mix(stream, rng, 32)
     stream.segment()
     packet_traffic(stream, rng, 40, pool=8, density=1 / 60)
+    # stray beats back to back, for a counter write in the cycle of a count
+    stream.segment()
+    for _ in range(48):
+        stream.stray(rng)
+    full_window(stream, rng, density=1 / 30)
     return stream
 
 
@@ -372,6 +389,19 @@ def dense_window(stream, rng):
     stream.window(header, data)
 
 
+def short_window(stream, rng):
+    """A last window of one word, with a record on every second byte."""
+    count = rng.randrange(1, 9)
+    length = rng.randrange(count, 4000)
+    after_v, _, _ = BASE_TABLES.entry(START, PATTERN_CLASSES[ord("v")])
+    if rng.random() < 0.5:
+        state, data = after_v, list(b"xv" * 32)
+    else:
+        state, data = START, list(b"vx" * 32)
+    header = model.Meta(stream.new_flow(rng), length - count, length, state, 0).pack()
+    stream.window(header, data)
+
+
 def backpressure(rng):
     stream = Stream("backpressure")
     stream.segment()
@@ -385,6 +415,16 @@ def backpressure(rng):
             dense_window(stream, rng)
         else:
             full_window(stream, rng, density=1 / 40)
+    # one-word windows queued behind each other on an engine, then mixed with long dense windows
+    stream.segment()
+    for _ in range(320):
+        short_window(stream, rng)
+    stream.segment()
+    for index in range(320):
+        if index % 3 == 2:
+            dense_window(stream, rng)
+        else:
+            short_window(stream, rng)
     return stream
 
 
@@ -417,6 +457,18 @@ def reset_traffic(rng):
     return stream
 
 
+def test_mode(rng):
+    stream = Stream("test_mode")
+    for _ in range(4):
+        stream.segment()
+        for _ in range(30):
+            if rng.random() < 0.3:
+                dense_window(stream, rng)
+            else:
+                full_window(stream, rng, density=1 / 50)
+    return stream
+
+
 def tables(rng):
     stream = Stream("tables")
     # A: traffic while refused table writes arrive
@@ -445,6 +497,15 @@ def tables(rng):
     stream.segment()
     for _ in range(16):
         full_window(stream, rng, density=1 / 30)
+    # G: the start state's entries for classes 0 and 1, after each dropped table write
+    other = [byte for byte in range(256) if UPDATE_TABLES.class_map[byte] == 0]
+    for _ in range(3):
+        stream.segment()
+        data = []
+        while len(data) < 56:
+            data += [ord("e"), rng.choice(other), rng.choice(other)]
+        data = data[:56] + list(b"vxevilvx")
+        stream.window(model.Meta(stream.new_flow(rng), 0, 64, START, 0).pack(), data)
     return stream
 
 
@@ -469,10 +530,11 @@ def main():
     write_registers("tables_update", UPDATE_WRITES, "table update performed while drained")
     write_registers("tables_refused", BAD_WRITES, "table writes refused while enabled or not drained")
     write_registers("tables_sweep", SWEEP_WRITES, "class-map writes, each under a core reset")
+    write_registers("tables_dropped", DROPPED_WRITES, "table write dropped by a config reset")
 
     generators = [("workload", workload), ("latency", latency), ("passes", passes),
                   ("framing", framing), ("pauses", pauses), ("backpressure", backpressure),
-                  ("reset_traffic", reset_traffic), ("tables", tables)]
+                  ("reset_traffic", reset_traffic), ("tables", tables), ("test_mode", test_mode)]
     for index, (name, generate) in enumerate(generators):
         generate(random.Random(1000 + index)).write()
     for seed in (1, 2):
