@@ -190,8 +190,10 @@ No slot credit in any slice                     ``win_ready`` falls before beat 
 Register access against a core reset            The core side performs the access once it leaves reset, again if it
                                                 had already performed it. Read data and ``reg_ack`` never change
                                                 while ``reg_ack`` is high.
-Register access against a config reset          The access is dropped. After the reset the front end waits for the
-                                                core side's acknowledge to fall, then takes the next request.
+Register access against a config reset          The access is dropped if the core side has not taken it yet, and
+                                                performed if it has, so you repeat the access after the reset. The
+                                                front end waits for the core side's acknowledge to fall, then takes
+                                                the next request.
 =============================================== =================================================================
 
 Slice ports
