@@ -680,19 +680,29 @@ module lobelia_dpi_tb;
     longint last_cycle;
     int first_window;
     int last_window;
+    int steady_windows;
     real per_window;
 
     load_case("workload");
     start_up(24, 10);
     load_tables();
+
+    // A bank word is written last, so the slices' decode registers hold a
+    // table word and its address through the core reset that follows. The
+    // class map must keep its contents through that reset.
+    load_writes("workload_restage");
+    core_reset(CORE_RESET_CYCLES);
+    abandon = 1'b0;
+    wait_core(8);
     enable_scanning();
     resync(0);
-    $display("[tb] workload: %0d windows at full rate", window_count);
+    steady_windows = first_window_of(1);
+    $display("[tb] workload: %0d windows at full rate", steady_windows);
     fork
       drive_segment(0);
       begin
         for (int step = 1; step <= 4; step++) begin
-          wait (meta_next >= window_count * step / 5);
+          wait (meta_next >= steady_windows * step / 5);
           $display("[tb] workload: %0d windows returned", meta_next);
         end
       end
@@ -701,7 +711,7 @@ module lobelia_dpi_tb;
 
     // steady stretch between the pipeline filling and the input running dry
     first_window = 64;
-    last_window = window_count - 64;
+    last_window = steady_windows - 64;
     first_cycle = meta_cycle[first_window];
     last_cycle = meta_cycle[last_window];
     per_window = real'(last_cycle - first_cycle) / real'(last_window - first_window);
@@ -712,6 +722,27 @@ module lobelia_dpi_tb;
       fail($sformatf("%0.3f cycles a window, above %0.1f", per_window, MAX_CYCLES_PER_WINDOW));
     $display("FIGURE steady_start_ns %0.1f", real'(first_cycle) * core_period);
     $display("FIGURE steady_end_ns %0.1f", real'(last_cycle) * core_period);
+    check_counters();
+
+    // Short windows pile up behind record stalls until every slot of every
+    // slice is taken. Short bursts of both readies then keep the slices full,
+    // so slots are freed and taken again in every order and on both engines.
+    $display("[tb] workload: %0d short and dense windows with both outputs in bursts",
+             window_count - steady_windows);
+    match_ready_mode = READY_OFF;
+    fork
+      drive_segment(1);
+      begin
+        wait_core(400);
+        burst_max = 6;
+        meta_ready_mode = READY_BURSTS;
+        match_ready_mode = READY_BURSTS;
+      end
+    join
+    wait_idle(8000, "workload with full slots");
+    meta_ready_mode = READY_ON;
+    match_ready_mode = READY_ON;
+    wait_core(20);
     check_counters();
   endtask
 
@@ -1434,7 +1465,7 @@ module lobelia_dpi_tb;
     $display("[tb] test %s, seed %0d", test, seed);
 
     case (test)
-      "workload": begin watchdog_cycles = 40000; test_workload(); end
+      "workload": begin watchdog_cycles = 60000; test_workload(); end
       "latency": begin watchdog_cycles = 30000; test_latency(); end
       "passes": begin watchdog_cycles = 40000; test_passes(); end
       "pauses": begin watchdog_cycles = 40000; test_pauses(); end

@@ -144,6 +144,7 @@ class Stream:
         self.name = name
         self.beats = []
         self.windows = []
+        self.inputs = []
         self.frame_errors = 0
         self.tables = BASE_TABLES
         self.segment_open = False
@@ -175,6 +176,7 @@ class Stream:
             self._append(FLAG_FIRST if index == 0 else 0, window, header if index == 0 else 0, beat)
         meta, records = model.scan_window(self.tables, header, data)
         self.windows.append((meta, records, self.tables))
+        self.inputs.append((header, data))
 
     def aborted(self, header, data, taken):
         """A window of 'taken' beats, cut short by the next beat 0."""
@@ -182,6 +184,7 @@ class Stream:
         for index, beat in enumerate(beats_of(data)[:taken]):
             self._append(FLAG_FIRST if index == 0 else 0, window, header if index == 0 else 0, beat)
         self.windows.append((header, [], self.tables))
+        self.inputs.append((header, None))
         self.frame_errors += 1
         self.abort_open = True
 
@@ -261,10 +264,55 @@ def full_window(stream, rng, density=1 / 200):
     stream.window(header, data)
 
 
+def restage_write():
+    """Restaging of bank 0 word 0x78, whose address is the byte "x".
+
+    This write ends the configuration ahead of the workload's core reset, so
+    the slices' decode registers hold its address and a data word whose low
+    bits are not the class of "x".
+    """
+    word = ord("x")
+    bank = 0
+    value = BASE_TABLES.words[(bank, word)]
+    assert value & 0x1F != PATTERN_CLASSES[word]
+    writes = [(model.REG_TABLE_LO, value & 0xFFFFFFFF),
+              (model.REG_TABLE_HI, value >> 32),
+              (model.REG_TABLE_WRITE, bank << 8 | word)]
+    other = BASE_TABLES.copy()
+    other.class_map[word] = value & 0x1F
+    return writes, other
+
+
+RESTAGE_WRITES, RESTAGE_OTHER = restage_write()
+
+
+def pressure_mix(stream, rng, windows):
+    """Windows of one or two bytes, one-word windows and dense windows."""
+    for index in range(windows):
+        if index % 4 == 3:
+            dense_window(stream, rng)
+        elif index % 4 == 0:
+            short_window(stream, rng)
+        else:
+            count = rng.choice((1, 2, 2))
+            length = rng.randrange(count, 4000)
+            data = list(b"vx" * 32) if rng.random() < 0.5 else make_payload(rng, 64, 1 / 4)
+            header = model.Meta(stream.new_flow(rng), length - count, length, START, 0).pack()
+            stream.window(header, data)
+
+
 def workload(rng):
     stream = Stream("workload")
     stream.segment()
     packet_traffic(stream, rng, 520, pool=32, density=1 / 120, lengths=(64, 1500))
+
+    # check that the full-rate traffic shows a class-map entry lost at the core reset
+    changed = sum(model.scan_window(RESTAGE_OTHER, header, data) != (meta, records)
+                  for (header, data), (meta, records, _) in zip(stream.inputs, stream.windows))
+    assert changed > 0, "workload traffic does not depend on the class of x"
+
+    stream.segment()
+    pressure_mix(stream, rng, 480)
     return stream
 
 
@@ -531,6 +579,7 @@ def main():
     write_registers("tables_refused", BAD_WRITES, "table writes refused while enabled or not drained")
     write_registers("tables_sweep", SWEEP_WRITES, "class-map writes, each under a core reset")
     write_registers("tables_dropped", DROPPED_WRITES, "table write dropped by a config reset")
+    write_registers("workload_restage", RESTAGE_WRITES, "bank word restaged ahead of a core reset")
 
     generators = [("workload", workload), ("latency", latency), ("passes", passes),
                   ("framing", framing), ("pauses", pauses), ("backpressure", backpressure),
