@@ -1,0 +1,24 @@
+# Flat timing of the top with every slice copy, included by the Makefile
+
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_JOBS ?= 2
+FLAT_ENV = BUILD=$(BUILD) FLAT_DIR=$(FLAT_DIR) FLAT_JOBS=$(FLAT_JOBS)
+
+# Inputs are the sign-off run folders unless FLAT_INPUTS=views, or unless
+# FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_NETLIST or FLAT_SLICE_SPEF
+# name a file. Like the project's checks, these targets never start a flow
+# stage, and a missing input fails.
+export FLAT_INPUTS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF
+export FLAT_VIEW_DIR FLAT_TOP_DB FLAT_SLICE_DB FLAT_MODES FLAT_CORNERS FLAT_TIMEOUT
+
+.PHONY: flat-timing flat-timing-views flat-timing-fails
+flat-timing:
+	$(FLAT_ENV) scripts/flat_timing.sh run
+
+# netlists and SPEF from the flow's final databases, for FLAT_INPUTS=views
+flat-timing-views:
+	$(FLAT_ENV) scripts/flat_timing.sh views
+
+# The script must fail on a missing slice SPEF and on an unlinked slice copy.
+flat-timing-fails:
+	$(FLAT_ENV) scripts/flat_timing.sh fails
