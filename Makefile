@@ -14,18 +14,26 @@ SIGNOFF := signoff
 
 YOSYS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+PYTHON_EXE ?= python3
+ABSTRACT_SOURCE ?= 6_final
 
 FLOW_LIB := $(addprefix flow/lib/,kit.tcl open.tcl checks.tcl report.tcl scan.tcl pins.tcl pdn.tcl) \
   scripts/layout_image.py /opt/signoff/sdc.tcl
 
+# helpers of the clock tree and routing stages only
+CLOCK_LIB := $(addprefix flow/lib/,clock.tcl hold.tcl)
+ROUTE_LIB := $(CLOCK_LIB) flow/lib/route.tcl
+
 .PHONY: help
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-global-LEVEL place-LEVEL cts-LEVEL"
+	@echo "     route-global-LEVEL route-LEVEL final-LEVEL gds-LEVEL"
 	@echo "                               one stage, after those before it whose inputs changed"
 	@echo "make check-floorplan-LEVEL     floorplan and scan targets on the placed database"
 	@echo "make ci-LEVEL                  flow through global placement with its checks"
 	@echo "make early-LEVEL               signoff --early on the placed database"
 	@echo "make abstract-LEVEL            LEF and Liberty views of a hardened level"
+	@echo "     ABSTRACT_SOURCE=3_place   the same from the placed database"
 	@echo "levels: dpi_slice"
 
 # A stage reruns when the content of one of its inputs changes, never for a
@@ -39,6 +47,51 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Routing, final database and GDS of a level, for a level name. The rules
+# use the level's NAME_DIR, NAME_ENV and NAME_SETUP, and its scripts
+# flow/NAME/route.tcl and flow/NAME/final.tcl.
+define route_rules
+$$($(1)_DIR)/5_1_grt.sig: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call signature,$$($(1)_DIR)/4_cts.odb $$(FLOW_LIB) $$(ROUTE_LIB) $$($(1)_SETUP) flow/$(1)/route.tcl,$$(OPENROAD_VERSION))
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.sig
+	@echo "global route: $(1), log in $$(@D)/logs/5_1_grt.log"
+	$$($(1)_ENV) ROUTE_STEP=global $$(OPENROAD) flow/$(1)/route.tcl > $$(@D)/logs/5_1_grt.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_1_grt.log | tail -20; exit 1; }
+	@grep '^timing:\|^cells:\|^hold: .*elsewhere' $$(@D)/logs/5_1_grt.log
+
+$$($(1)_DIR)/5_route.sig: $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call signature,$$($(1)_DIR)/5_1_grt.odb $$(FLOW_LIB) $$(ROUTE_LIB) $$($(1)_SETUP) flow/$(1)/route.tcl,$$(OPENROAD_VERSION))
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sig
+	@echo "detailed route: $(1), log in $$(@D)/logs/5_route.log"
+	$$($(1)_ENV) ROUTE_STEP=detail $$(OPENROAD) flow/$(1)/route.tcl > $$(@D)/logs/5_route.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_route.log | tail -20; exit 1; }
+	@grep '^timing:\|^clock: .* skew\|DRT-0199' $$(@D)/logs/5_route.log
+
+$$($(1)_DIR)/6_final.sig: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call signature,$$($(1)_DIR)/5_route.odb $$(FLOW_LIB) $$(ROUTE_LIB) $$($(1)_SETUP) flow/$(1)/final.tcl,$$(OPENROAD_VERSION))
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sig
+	@echo "final: $(1), log in $$(@D)/logs/6_final.log"
+	$$($(1)_ENV) $$(OPENROAD) flow/$(1)/final.tcl > $$(@D)/logs/6_final.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/6_final.log | tail -20; exit 1; }
+	@grep '^final:\|^timing:\|^clock: .* skew' $$(@D)/logs/6_final.log
+
+# The cells' GDS is merged into the DEF's wiring by KLayout. Macros
+# without a layout in the kit stay empty cells.
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/gds.py
+	@echo "gds: $(1), log in $$(@D)/logs/6_gds.log"
+	$$(PYTHON_EXE) flow/lib/gds.py --def $$($(1)_DIR)/6_final.def --views $$($(1)_DIR)/6_final.views \
+	  --top $(1) --allow-empty 'fake.*' --out $$@.tmp > $$(@D)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/6_gds.log; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@tail -2 $$(@D)/logs/6_gds.log
+
+.PHONY: route-global-$(1) route-$(1) final-$(1) gds-$(1)
+route-global-$(1): $$($(1)_DIR)/5_1_grt.odb
+route-$(1): $$($(1)_DIR)/5_route.odb
+final-$(1): $$($(1)_DIR)/6_final.odb
+gds-$(1): $$($(1)_DIR)/6_final.gds
+endef
 
 # Stage rules of one hardened level, for a level name.
 define level_rules
@@ -80,12 +133,12 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sig
 	@grep '^cells:\|^timing:' $$(@D)/logs/3_place.log
 
 $$($(1)_DIR)/4_cts.sig: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call signature,$$($(1)_DIR)/3_place.odb $$(FLOW_LIB) $$($(1)_SETUP) flow/$(1)/clock.tcl,$$(OPENROAD_VERSION))
+	$$(call signature,$$($(1)_DIR)/3_place.odb $$(FLOW_LIB) $$(CLOCK_LIB) $$($(1)_SETUP) flow/$(1)/clock.tcl,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sig
 	@echo "clock tree: $(1), log in $$(@D)/logs/4_cts.log"
 	$$($(1)_ENV) $$(OPENROAD) flow/$(1)/clock.tcl > $$(@D)/logs/4_cts.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/4_cts.log | tail -20; exit 1; }
-	@grep '^cells:\|^timing:\|^worst slack\|^tns' $$(@D)/logs/4_cts.log
+	@grep '^cells:\|^timing:\|^clock: .* skew\|^hold: .*cells\|^worst slack\|^tns' $$(@D)/logs/4_cts.log
 
 .PHONY: synth-$(1) floorplan-$(1) place-global-$(1) place-$(1) cts-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
@@ -93,6 +146,8 @@ floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 place-global-$(1): $$($(1)_DIR)/3_1_place_global.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
 cts-$(1): $$($(1)_DIR)/4_cts.odb
+
+$$(eval $$(call route_rules,$(1)))
 
 # floorplan and scan targets, on the placed database or after global placement
 .PHONY: check-floorplan-$(1) check-floorplan-global-$(1) check-floorplan-fails-$(1)
@@ -112,14 +167,15 @@ check-floorplan-fails-$(1): $$($(1)_DIR)/3_1_place_global.odb
 	  tail -5 $$($(1)_DIR)/logs/check_floorplan_fails.log; echo "check_floorplan: failed for another reason"; exit 1; \
 	fi
 
-# LEF and one Liberty view a corner, each corner in a session of its own
-$$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call signature,$$($(1)_DIR)/3_place.odb $$(FLOW_LIB) $$($(1)_SETUP) flow/lib/abstract.tcl,$$(OPENROAD_VERSION))
+# LEF and one Liberty view a corner, each corner in a session of its own,
+# from the routed database or the stage that ABSTRACT_SOURCE names
+$$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/$$(ABSTRACT_SOURCE).odb FORCE
+	$$(call signature,$$($(1)_DIR)/$$(ABSTRACT_SOURCE).odb $$(FLOW_LIB) $$($(1)_SETUP) flow/lib/abstract.tcl,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.sig
 	@mkdir -p $$(@D)
 	@for corner in ss tt ff; do \
 	  echo "abstract: $(1) $$$$corner, log in $$($(1)_DIR)/logs/abstract_$$$$corner.log"; \
-	  $$($(1)_ENV) CORNER=$$$$corner DATABASE=$$($(1)_DIR)/3_place.odb $$(OPENROAD) flow/lib/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 \
+	  $$($(1)_ENV) CORNER=$$$$corner DATABASE=$$($(1)_DIR)/$$(ABSTRACT_SOURCE).odb $$(OPENROAD) flow/lib/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/logs/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
 .PHONY: abstract-$(1)
@@ -148,3 +204,5 @@ endef
 $(eval $(call level_rules,dpi_slice))
 
 -include flow/lobelia_dpi/rules.mk
+include flow/checks.mk
+include flow/flat.mk

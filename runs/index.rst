@@ -75,6 +75,33 @@ estimate.
      - 0 (estimate)
      - not routed
      - 20,777 cells
+   * - ``dpi_slice_cts``
+     - not committed
+     - clock tree
+     - +17.3 (scan enable into the clock gates)
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 66.3% of the slice core, 26,495 cells
+   * - ``dpi_slice_route``
+     - not committed
+     - GDS
+     - +37.1 (extracted, scan enable)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 66.6% of the slice core, 26,926 cells
+   * - ``dpi_slice_signoff``
+     - not committed
+     - sign-off, PASS
+     - +134.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (36 of 156 windows)
+     - 66.6%, 3,498 um2 of cells
 
 Sizing
 ------

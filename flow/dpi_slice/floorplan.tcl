@@ -26,6 +26,33 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
+# Move a macro up, and right if turned, by less than one track pitch, so
+# that its pins lie on the tracks of their layer. With the banks off the
+# M4 tracks the detailed router found no path to 49 of their pins
+# (DRT-0255). Pins on a south or north edge are reached from the layer
+# above, so they go on its tracks too.
+proc snap_pins_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+  }
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  if {[$layer getDirection] ne "HORIZONTAL"} { error "floorplan: [$inst getName] has pins on vertical [$layer getName]" }
+  set pin [$iterm getBBox]
+  set outline [$inst getBBox]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set dy [expr {($origin - ([$pin yMin] + [$pin yMax]) / 2) % $step}]
+  set dx 0
+  if {[$pin yMin] == [$outline yMin] || [$pin yMax] == [$outline yMax]} {
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    lassign [[$block findTrackGrid $above] getGridPatternX 0] origin count step
+    set dx [expr {($origin - ([$pin xMin] + [$pin xMax]) / 2) % $step}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
 # find the banks by master and instance name
 set banks {}
 foreach inst [$block getInsts] {
@@ -47,17 +74,22 @@ set columns {}
 foreach engine [lsort [dict keys $banks]] {
   set x0 [expr {$engine == 0 ? [$core xMin] : [$core xMax] - $cluster_width}]
   set y0 [$core yMin]
-  dict for {bank inst} [dict get $banks $engine] {
+  set tops {}
+  foreach bank [lsort -integer [dict keys [dict get $banks $engine]]] {
+    set inst [dict get $banks $engine $bank]
     lassign [dict get $bank_corners $bank] row side orient
     set x [expr {$side eq "left" ? $x0 : $x0 + $cluster_width - $bank_width}]
-    set y [expr {$row eq "lower" ? $y0 : $y0 + $bank_height}]
+    set y [expr {$row eq "lower" ? $y0 : [dict get $tops $side]}]
     $inst setOrient $orient
     $inst setLocation $x $y
+    snap_pins_to_tracks $inst
     $inst setPlacementStatus FIRM
+    dict set tops $side [[$inst getBBox] yMax]
+    lassign [$inst getLocation] x y
     puts "floorplan: [$inst getName] $orient at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
   }
   dict set columns $engine [list [expr {$x0 + $bank_width}] [expr {$x0 + $bank_width + [um $logic_column_width]}] \
-    [expr {$y0 + 2 * $bank_height}]]
+    [tcl::mathfunc::max {*}[dict values $tops]]]
 }
 
 # place the window buffer under the pin edge, centred on the clock pin
@@ -65,14 +97,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $window_master} { set window $inst }
 }
 set window_db [[ord::get_db] findMaster $window_master]
-set window_width [$window_db getHeight]
-set window_height [$window_db getWidth]
+set window_width [$window_db getWidth]
+set window_height [$window_db getHeight]
+if {$window_orient in {R90 R270 MXR90 MYR90}} {
+  set window_width [$window_db getHeight]
+  set window_height [$window_db getWidth]
+}
 set x [expr {([$core xMin] + [$core xMax] - $window_width) / 2}]
-set x [expr {$x - $x % [um 0.054]}]
 set y [expr {[$core yMax] - [um $window_top_gap] - $window_height}]
 $window setOrient $window_orient
 $window setLocation $x $y
+snap_pins_to_tracks $window
 $window setPlacementStatus FIRM
+lassign [$window getLocation] x y
 puts "floorplan: [$window getName] $window_orient at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 check_macros
 

@@ -46,10 +46,11 @@ set bank_corners {
 set logic_column_width 16.2
 
 # window buffer
-# It lies on its side near the pin edge, centred on the clock pin, with its
-# pins facing south to the class map and the engines.
+# It stands upright under the pin edge, centred on the clock pin, with its
+# pins facing west. On its side its M4 pins faced south at a 0.096 um pitch,
+# where the detailed router could not reach them without spacing errors.
 set window_master fakeregfile_64x64
-set window_orient R90
+set window_orient R0
 set window_top_gap 8.1
 
 # keep-outs

@@ -10,12 +10,31 @@ file mkdir $out_dir
 read_libs $corner
 read_db $::env(DATABASE)
 
+# A database with a built tree is timed with propagated clocks, and a
+# routed one on its extracted wires.
+set block [ord::get_db_block]
+set tree_built 0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 0 && [string match clknet* [$net getName]]} { set tree_built 1 }
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1 }
+  if {$tree_built && $routed} break
+}
+if {$tree_built} { set ::clock_tree_built 1 }
+
 # The timing model is written without port drivers, since it would count
 # the driver's delay into every arc.
 set ::timing_model_view 1
 read_constraints $sdc_func
 set_wire_model
-estimate_parasitics -placement
+if {$tree_built} { set_propagated_clock [all_clocks] }
+if {$routed} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  puts "abstract: $corner timed on wires extracted from $::env(DATABASE)"
+} else {
+  estimate_parasitics -placement
+  puts "abstract: $corner timed on wires estimated from placement of $::env(DATABASE)"
+}
 
 # the physical view once, with every used layer blocked over the block
 if {$corner eq "ss"} {

@@ -58,3 +58,63 @@ place-lobelia_dpi: $(lobelia_dpi_DIR)/3_place.odb
 # constraints of the synthesized netlist, as CI judges them
 early-lobelia_dpi: $(lobelia_dpi_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/lobelia_dpi.toml --early $< --out $(BUILD)/signoff_early_top
+
+# Back end
+# The slice views are named in the signatures only. As prerequisites they
+# would bring in the slice's own stage rules.
+SLICE_GDS := $(BUILD)/dpi_slice/6_final.gds
+lobelia_dpi_BACKEND = $(FLOW_LIB) flow/lib/clock.tcl $(lobelia_dpi_SETUP) \
+  $(addprefix $(SLICE_ABSTRACT)/dpi_slice,.lef _SS.lib _TT.lib _FF.lib) \
+  $(addprefix flow/lib/,route.tcl top_open.tcl top_checks.tcl top_clock.tcl top_pins.tcl)
+
+$(lobelia_dpi_DIR)/4_cts.sig: $(lobelia_dpi_DIR)/3_place.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/3_place.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/clock.tcl,$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/4_cts.odb: $(lobelia_dpi_DIR)/4_cts.sig
+	@echo "clock tree: lobelia_dpi, log in $(@D)/logs/4_cts.log"
+	$(lobelia_dpi_ENV) $(OPENROAD) flow/lobelia_dpi/clock.tcl > $(@D)/logs/4_cts.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/4_cts.log | tail -20; exit 1; }
+	@grep '^clock: \(ss\|ff\) [0-9s]\|^cells:\|^timing:\|^hold:' $(@D)/logs/4_cts.log
+
+$(lobelia_dpi_DIR)/5_1_grt.sig: $(lobelia_dpi_DIR)/4_cts.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/4_cts.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/route.tcl \
+	  flow/lobelia_dpi/congestion_image.tcl,$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/5_1_grt.odb: $(lobelia_dpi_DIR)/5_1_grt.sig
+	@echo "global route: lobelia_dpi, log in $(@D)/logs/5_1_grt.log"
+	$(lobelia_dpi_ENV) ROUTE_STEP=global $(OPENROAD) flow/lobelia_dpi/route.tcl > $(@D)/logs/5_1_grt.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/5_1_grt.log | tail -20; exit 1; }
+	@grep '^timing:\|^cells:\|^hold:' $(@D)/logs/5_1_grt.log
+
+$(lobelia_dpi_DIR)/5_route.sig: $(lobelia_dpi_DIR)/5_1_grt.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/5_1_grt.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/route.tcl,$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/5_route.odb: $(lobelia_dpi_DIR)/5_route.sig
+	@echo "detailed route: lobelia_dpi, log in $(@D)/logs/5_route.log"
+	$(lobelia_dpi_ENV) ROUTE_STEP=detail $(OPENROAD) flow/lobelia_dpi/route.tcl > $(@D)/logs/5_route.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/5_route.log | tail -20; exit 1; }
+	@grep '^timing:\|^clock: \(ss\|ff\) [0-9s]\|DRT-0199' $(@D)/logs/5_route.log
+
+$(lobelia_dpi_DIR)/6_final.sig: $(lobelia_dpi_DIR)/5_route.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/5_route.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/final.tcl \
+	  $(wildcard $(SLICE_GDS)),$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/6_final.odb: $(lobelia_dpi_DIR)/6_final.sig
+	@echo "final: lobelia_dpi, log in $(@D)/logs/6_final.log"
+	$(lobelia_dpi_ENV) $(OPENROAD) flow/lobelia_dpi/final.tcl > $(@D)/logs/6_final.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/6_final.log | tail -20; exit 1; }
+	@grep '^final:\|^timing:\|^clock: \(ss\|ff\) [0-9s]' $(@D)/logs/6_final.log
+
+# Without the slice's layout, its cell stays empty in the GDS, as a black
+# box of the slice's outline.
+lobelia_dpi_EMPTY := $(if $(wildcard $(SLICE_GDS)),fake.*,fake.*|dpi_slice)
+$(lobelia_dpi_DIR)/6_final.gds: $(lobelia_dpi_DIR)/6_final.odb flow/lib/gds.py
+	@echo "gds: lobelia_dpi, log in $(@D)/logs/6_gds.log"
+	$(PYTHON_EXE) flow/lib/gds.py --def $(@D)/6_final.def --views $(@D)/6_final.views \
+	  --top lobelia_dpi --allow-empty '$(lobelia_dpi_EMPTY)' --out $@.tmp > $(@D)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/6_gds.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -2 $(@D)/logs/6_gds.log
+
+.PHONY: cts-lobelia_dpi route-global-lobelia_dpi route-lobelia_dpi final-lobelia_dpi gds-lobelia_dpi
+cts-lobelia_dpi: $(lobelia_dpi_DIR)/4_cts.odb
+route-global-lobelia_dpi: $(lobelia_dpi_DIR)/5_1_grt.odb
+route-lobelia_dpi: $(lobelia_dpi_DIR)/5_route.odb
+final-lobelia_dpi: $(lobelia_dpi_DIR)/6_final.odb
+gds-lobelia_dpi: $(lobelia_dpi_DIR)/6_final.gds

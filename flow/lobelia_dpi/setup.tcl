@@ -19,6 +19,7 @@ source flow/lib/top_open.tcl
 set slice_abstract build/dpi_slice/abstract
 if {[info exists ::env(SLICE_ABSTRACT)]} { set slice_abstract $::env(SLICE_ABSTRACT) }
 add_block dpi_slice $slice_abstract
+set slice_gds build/dpi_slice/6_final.gds
 
 # The slice's SRAMs are listed too, although only the slice holds them,
 # because synthesis compiles every RTL file and must know their modules.
@@ -105,6 +106,20 @@ set top_chains {
 }
 # first stages of synchronizers, never the end of a chain
 set scan_no_chain_end {*sync*stage*0*}
+
+# clock tree
+# The slice's flops are clocked this long after its clock pin, in ps by
+# corner. It is the rising max_clock_tree_path arc of the slice abstract
+# written from the routed slice. Top registers hang from delay chains, so
+# that they are clocked at the slice pin arrival plus this figure.
+set slice_clock_insertion {ss 165 ff 96}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_column_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_stages 1
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
 
 # routing
 # The slice abstract and the floorplan's obstructions block M1 to M6 over

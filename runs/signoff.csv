@@ -1,0 +1,16 @@
+name,figure,value
+dpi_slice,bench_cycles_per_window,4.036
+dpi_slice,bench_steady_end_ns,16588.3
+dpi_slice,bench_steady_start_ns,14830.7
+dpi_slice,cell_area_um2,3498.47
+dpi_slice,core_area_um2,14161.3
+dpi_slice,die_area_um2,14419.6
+dpi_slice,excepted_endpoints,0
+dpi_slice,exceptions,2
+dpi_slice,hold_slack_ns,0.0082
+dpi_slice,period_ns,1.111
+dpi_slice,power_mw,58.3914
+dpi_slice,setup_slack_ns,0.134333
+dpi_slice,synth_cells,25485
+dpi_slice,timed_endpoints,15910
+dpi_slice,wire_length_um,170315
