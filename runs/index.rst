@@ -76,7 +76,7 @@ estimate.
      - not routed
      - 20,777 cells
    * - ``dpi_slice_cts``
-     - not committed
+     - 3d85d03
      - clock tree
      - +17.3 (scan enable into the clock gates)
      - 0
@@ -85,7 +85,7 @@ estimate.
      - not routed
      - 66.3% of the slice core, 26,495 cells
    * - ``dpi_slice_route``
-     - not committed
+     - 3d85d03
      - GDS
      - +37.1 (extracted, scan enable)
      - 0
@@ -94,7 +94,7 @@ estimate.
      - 0
      - 66.6% of the slice core, 26,926 cells
    * - ``dpi_slice_signoff``
-     - not committed
+     - 3d85d03
      - sign-off, PASS
      - +134.3
      - 0
