@@ -403,6 +403,17 @@ the column registers beside the slices included, gets delay so that it is
 clocked inside that window, because the links between top and slice
 registers must meet hold and the block-wide skew.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port faces a register in the spine beside its column, so the
+1111 ps period is shared between the top's wire and the slice. With 30 ps of
+uncertainty, the top takes 450 ps on each side of the link: 60 ps of
+clock-to-output, up to 290 ps of buffered wire for about 470 um, 40 ps for the
+fan-out to two slices or the 2-to-1 merge, 30 ps of setup and 30 ps spare.
+The slice's inputs therefore arrive 450 ps after the clock, and its outputs
+must leave 450 ps for the top, which gives the slice 631 ps on each side.
+
 In ``shift`` mode both clocks run at 100 MHz. Each scan chain holds flops of
 one clock domain, so no lockup latch is needed between domains. Each slice
 has two chains of about 1,800 flops on its own scan ports, and the top adds
