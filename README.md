@@ -10,7 +10,7 @@ buffer, a class map, a match reporter and the metadata update. The top level
 arrival order, arbitrates match records and holds the register port. The
 block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros.
 
-<img src="runs/lobelia_dpi_place.png" width="360" alt="placed top level: eight slices around the spine">
+<img src="runs/lobelia_dpi_place_skid.png" width="360" alt="placed top level: eight slices around the spine">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,37 +19,71 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Status
 
-The design is **not signed off**. The full-size RTL passes its testbench, and
-both levels are placed at 1111 ps. Clock trees, routing, GDS and the full
-`signoff run` are the next stage. Figures below come from commit 167688d
-unless a row names another.
+The design is **not signed off**. `dpi_slice` gives `SIGNOFF PASS` at its own
+level (run `dpi_slice_signoff`, commit 3d85d03). The top level `lobelia_dpi`
+has a clock tree built to the plan and is being routed, but has no full
+sign-off run yet, and its layout comes from the RTL before commit 1d09de3.
+Figures below name the run and commit that made them.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput on the workload | at most 4.5 cycles a window | 4.036 | bench `+test=workload` (87e2123) |
-| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | bench `+test=latency` (87e2123) |
-| Setup at SS, slice, `func` | no negative slack | +128.7 ps, placed, estimated wires | `dpi_slice_place` (dd9648b) |
-| Setup at SS, top, `func` | no negative slack | +1.1 ps, placed, estimated wires | `lobelia_dpi_place` (167688d) |
-| Hold at SS and FF | no negative slack | not measured (no clock tree) | |
-| Insertion and skew | 595 ps and 100 ps block, 350 ps and 80 ps slice | not measured (no clock tree) | |
-| SLVT share | at most 28% | 11.6% slice, 1.9% top, placed | `dpi_slice_place`, `lobelia_dpi_place` |
-| Flat utilization | 50% | 54.7% at 540 x 270 um, placed | `lobelia_dpi_place` |
-| Channels between slices | at most 12 um | 11.88 um | `lobelia_dpi_floorplan` |
-| Routing layers | M6 slice, M7 top | set in the flow, not routed | |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not measured | |
-| Cells | about 27,000 a slice, 231,000 in all | 24,444 a slice, 216,520 in all, placed | `runs/index.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants,coverage` (87e2123) |
+| Throughput on the workload | at most 4.5 cycles a window | 4.036 | bench `+test=workload` (37d7706) |
+| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | bench `+test=latency` (37d7706) |
+| Setup at SS, slice, extracted | no negative slack | +134.3 ps | `dpi_slice_signoff` (3d85d03) |
+| Hold at SS and FF, slice, extracted | no negative slack | +18.6 ps SS, +8.2 ps FF | `dpi_slice_signoff` (3d85d03) |
+| Setup at SS, top, placed | no negative slack | +53.9 ps, estimated wires | `lobelia_dpi_place_skid` (1d09de3) |
+| Setup and hold of the top, routed | no negative slack | not measured yet | |
+| Insertion and skew in a slice | 350 ps and 80 ps | 239 ps and 30 ps at SS, routed | `dpi_slice_signoff` (3d85d03) |
+| Port to the eight slice clock pins | 230 ps, within 10 ps | 190 to 191 ps at SS, estimated | `lobelia_dpi_cts` (3d85d03) |
+| Insertion and skew over the block | 595 ps and 100 ps | 430 ps and 56 ps at SS, flat | `flat_timing` (3a7e067) |
+| SLVT share | at most 28% | 10.0% flat after the clock tree | `check-slvt` (b2bd43c) |
+| Flat utilization | 50% | 56.2% at 540 x 270 um | `check-utilization` (see RTL freeze) |
+| Channels between slices | at most 12 um | 11.88 um | `lobelia_dpi_floorplan` (167688d) |
+| Routing layers | M6 slice, M7 top | M1 to M6 in the slice, routed | `dpi_slice_route` (3d85d03) |
+| Static IR drop | 3% per rail (1% slice, 2% top) | 0.93% in the slice, top not measured | `dpi_slice_signoff` (3d85d03) |
+| Cells | about 27,000 a slice, 231,000 in all | 24,444 a slice and 216,520 in all, placed | `runs/index.rst` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants,coverage` (37d7706) |
+| Mutants caught, slice draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `dpi_slice_signoff` (3d85d03) |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only mutants,coverage` (37d7706) |
 
 Closed: the specification with the review's findings R1 to R14 and their
 tests, the reference model, the full-size RTL, the top-level testbench with
-eleven runs, constraints for both levels and both modes, and the flow of both
-levels through placement with scan chains stitched.
+twelve runs, constraints for both levels and both modes, the flow of both
+levels through placement with scan chains stitched, the slice through
+clock tree, routing, GDS and `SIGNOFF PASS`, the top's clock tree, flat
+timing, the scan shift simulation of all 19 chains, and the project's own
+checks with their self-test.
 
-Open: clock trees, routing, GDS and the full sign-off of both levels, flat
-timing, the scan shift simulation and the project's own checks in
-`make signoff`, the die size at RTL freeze (the placed flat utilization is
-above 50%), and the final revision. Every miss of a signoff run stands in
-`signoff/pending` with its figure.
+Open, with the reason:
+
+- The top level's routing, GDS and full sign-off. Its layout must be rebuilt
+  from the frozen RTL and in the die below.
+- Flat utilization is 56.2% in the die of 540 by 270 um. The die of the RTL
+  freeze below gives 50%.
+- Flat hold (run `flat_timing`, on the layout before the freeze) misses by
+  6.7 ps at FF on window inputs, where the flat view moves the port reference
+  to the slices' mean arrival, and in `shift` on the register crossing
+  between the two clocks, which needs a constraint with its written reason.
+- Slice hold at FF is +8.2 ps, short of the 10 ps margin that was planned for
+  flat effects. Flat timing shows that no margin is needed inside the slices.
+- The final revision is not built.
+
+## RTL freeze
+
+The RTL is frozen at commit 1d09de3. After it, an RTL change needs a reason
+from a report, a review or a failing test. The measured flat areas, from the
+routed slice and the top after its clock tree (`check-utilization`), are:
+
+| Item | Area |
+|---|---|
+| Standard cells, 8 slices and the top | 31,758 um2 (8 x 3,545 + 3,401) |
+| Macros, 64 banks and 8 window buffers | 46,816 um2 |
+| Total | 78,574 um2 |
+
+At 50% the core needs 157,150 um2. With width twice height and the top's
+core inset of 3.78 um, that is a die of about 572 by 286 um. The final
+revision's 8% more logic then gives about 51.5%. The die of the current top
+layout is 540 by 270 um.
 
 ## Tools
 
