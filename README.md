@@ -51,7 +51,7 @@ tests, the reference model, the full-size RTL, the top-level testbench with
 twelve runs, constraints for both levels and both modes, the flow of both
 levels through placement with scan chains stitched, the slice through
 clock tree, routing, GDS and `SIGNOFF PASS`, the top's clock tree, flat
-timing, the scan shift simulation of all 19 chains, and the project's own
+timing, the scan shift simulation of all 19 chains (on the placed netlists), and the project's own
 checks with their self-test.
 
 Open, with the reason:
