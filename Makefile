@@ -34,7 +34,17 @@ help:
 	@echo "make early-LEVEL               signoff --early on the placed database"
 	@echo "make abstract-LEVEL            LEF and Liberty views of a hardened level"
 	@echo "     ABSTRACT_SOURCE=3_place   the same from the placed database"
-	@echo "levels: dpi_slice"
+	@echo "make signoff                   every level to GDS, signoff run on each, and the own checks"
+	@echo "make ci                        the checks that CI runs"
+	@echo "levels: dpi_slice lobelia_dpi"
+
+# whole builds
+.PHONY: signoff ci
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # A stage reruns when the content of one of its inputs changes, never for a
 # new date alone. Its signature file is rewritten only when the hash of its

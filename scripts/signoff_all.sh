@@ -49,6 +49,7 @@ for check in check-xsim check-slvt check-utilization check-channels check-clock-
 done
 step flat-timing make flat-timing
 step check-selftest make check-selftest
+step flat-timing-fails make flat-timing-fails
 
 echo
 if [ $failed -ne 0 ]; then

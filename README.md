@@ -118,4 +118,11 @@ of its inputs changes:
     make place-lobelia_dpi          # the top, with the slice as a hardened block
     make check-floorplan-dpi_slice  # floorplan and scan targets of the placed slice
 
+`make signoff` rebuilds every level from a clean checkout to GDS, runs
+`signoff run` on the slice and then the top, and runs the project's own
+checks: the four-state simulation, SLVT share, flat utilization, channel
+widths, flat clock insertion and skew, the sum of IR drop, the scan shift
+simulation, flat timing, and the self-tests that show each of them failing on
+a bad input. It takes hours and runs outside CI.
+
 Results are written under `build/`, which you can point at any folder.
