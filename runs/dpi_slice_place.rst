@@ -82,7 +82,8 @@ slice for want of ``[[timing.port]]`` entries, and ``core_clk`` for want of a
 driver. The SDC now drives ``core_clk`` with ``BUFx2_ASAP7_75t_L``. With
 ``[[timing.port]]`` entries for 0.45 ns in and out in function and 2.0 ns in
 shift, which the configuration does not hold yet, the early run gives PARTIAL
-with sdc, constrained, exceptions and taps passed.
+with sdc, constrained, exceptions and taps passed. The configuration now
+holds them.
 
 .. table:: ``signoff run --early`` on ``build/dpi_slice/3_place.odb``
 
@@ -103,3 +104,14 @@ belong to the next stages and were not judged. A first clock tree run
 (``make cts-dpi_slice``) gave +28 ps of setup and +10 ps of hold with 1,613
 hold buffers, which is not yet reviewed. The abstract views come from the
 placed database with an ideal clock, so they carry no insertion delay.
+
+The flow's own checks in ``make ci-dpi_slice`` were each seen to fail once on
+a bad input, in sessions whose logs were not kept: a name that matches
+nothing (STA-0366), a missing output delay (unconstrained endpoints), a macro
+outside the core, and a disconnected supply pin. The floorplan check's failure
+on a flipped bank runs in CI itself.
+
+Routing later needed two changes to this floorplan: the macros moved onto the
+M4 tracks, and the window buffer stands upright (R0) instead of on its side.
+Placement after them gives +123.3 ps of setup. The record of the slice's
+routing has the details.
