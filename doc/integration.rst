@@ -4,7 +4,7 @@ Integration notes
 ``lobelia_dpi`` is delivered as a hardened block with its GDS, a LEF
 abstract, Liberty views at SS, TT and FF, the final netlist, SPEF and the
 SDC of each mode. This page tells you what the block expects from the chip
-around it. Ports and registers are given in ``doc/interface.rst``.
+around it. Ports and registers are given in *Interface of lobelia-dpi*.
 
 Placement and supplies
 ----------------------

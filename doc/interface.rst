@@ -4,7 +4,7 @@ Interface of lobelia-dpi
 This page gives every port and register of ``lobelia_dpi`` as you see them
 from outside the block, and of ``dpi_slice`` as the top level sees it. It is
 written to verify from. Function and timing behind the ports are in the
-design specification (``doc/plan.rst``).
+*Design specification of lobelia-dpi*.
 
 Conventions
 -----------

@@ -15,7 +15,7 @@ the metadata update. It is hardened once and placed eight times. The top
 level ``lobelia_dpi`` feeds the slices with windows, merges their metadata and
 match records, and holds the register port.
 
-Ports, registers and record formats are given in ``doc/interface.rst``.
+Ports, registers and record formats are given in *Interface of lobelia-dpi*.
 
 Function
 --------

@@ -12,10 +12,10 @@ block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros.
 
 <img src="runs/lobelia_dpi_place_skid.png" width="360" alt="placed top level: eight slices around the spine">
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/index.rst).
+The specification is the [Design specification of lobelia-dpi](doc/plan.rst),
+the ports and registers are in [Interface of lobelia-dpi](doc/interface.rst),
+and the review of the plan is in [Design review](doc/design_review.rst). Run
+records are in [Run records](runs/index.rst).
 
 ## Status
 
