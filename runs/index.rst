@@ -102,6 +102,15 @@ estimate.
      - 0
      - 0 (36 of 156 windows)
      - 66.6%, 3,498 um2 of cells
+   * - ``lobelia_dpi_cts``
+     - 3d85d03 (layout from 167688d's RTL)
+     - clock tree
+     - -4.3 (``meta_ready`` port path)
+     - -4.3
+     - +9.9
+     - not routed
+     - not routed
+     - 22,769 cells
 
 Sizing
 ------
