@@ -121,3 +121,10 @@ and 231,000 in all in the requirements. One engine would remove one of the
 two engines with its banks, about a third of the slice's logic, and take the
 block further from both figures. The count is reported as it comes, with no
 logic added or removed to meet the estimate.
+
+Other records
+-------------
+
+``flat_timing`` times the routed slice and the top before the RTL freeze as
+one flat block, with each slice copy's parasitics, in both modes at SS, TT
+and FF.
