@@ -21,8 +21,15 @@ records are in [Run records](runs/index.rst).
 
 The design is **not signed off**. `dpi_slice` gives `SIGNOFF PASS` at its own
 level (run `dpi_slice_signoff`, commit 3d85d03). The top level `lobelia_dpi`
-has a clock tree built to the plan and is being routed, but has no full
-sign-off run yet, and its layout comes from the RTL before commit 1d09de3.
+is routed with no violations and streamed to GDS, but its layout comes from
+the RTL before commit 1d09de3 and the die of 540 by 270 um. A signoff run on
+it (run `lobelia_dpi_route`) passes bench, gatesim, equiv, lvs, routing,
+clocks, sdc, constrained, power and mutants, and fails crossings (entries not
+written yet), electrical (one pin at 0.321 ns against 0.32 ns), hold in
+`shift` on the register crossing, the slice LEF (an older abstract), IR drop
+(4.26% against the top's 2%) and rtl (the layout is older than the RTL).
+Its drc, levels and record checks had not finished when these figures were
+taken. Each miss stands in `signoff/pending`.
 Figures below name the run and commit that made them.
 
 | Target | Limit | Measured | Run (commit) |
@@ -32,7 +39,7 @@ Figures below name the run and commit that made them.
 | Setup at SS, slice, extracted | no negative slack | +134.3 ps | `dpi_slice_signoff` (3d85d03) |
 | Hold at SS and FF, slice, extracted | no negative slack | +18.6 ps SS, +8.2 ps FF | `dpi_slice_signoff` (3d85d03) |
 | Setup at SS, top, placed | no negative slack | +53.9 ps, estimated wires | `lobelia_dpi_place_skid` (1d09de3) |
-| Setup and hold of the top, routed | no negative slack | not measured yet | |
+| Setup and hold of the top, routed | no negative slack | setup met, hold in `shift` misses by 231 ps on the register crossing | `lobelia_dpi_route` (3d85d03, RTL before 1d09de3) |
 | Insertion and skew in a slice | 350 ps and 80 ps | 239 ps and 30 ps at SS, routed | `dpi_slice_signoff` (3d85d03) |
 | Port to the eight slice clock pins | 230 ps, within 10 ps | 190 to 191 ps at SS, estimated | `lobelia_dpi_cts` (3d85d03) |
 | Insertion and skew over the block | 595 ps and 100 ps | 430 ps and 56 ps at SS, flat | `flat_timing` (3a7e067) |
@@ -40,7 +47,7 @@ Figures below name the run and commit that made them.
 | Flat utilization | 50% | 56.2% at 540 x 270 um | `check-utilization` (see RTL freeze) |
 | Channels between slices | at most 12 um | 11.88 um | `lobelia_dpi_floorplan` (167688d) |
 | Routing layers | M6 slice, M7 top | M1 to M6 in the slice, routed | `dpi_slice_route` (3d85d03) |
-| Static IR drop | 3% per rail (1% slice, 2% top) | 0.93% in the slice, top not measured | `dpi_slice_signoff` (3d85d03) |
+| Static IR drop | 3% per rail (1% slice, 2% top) | 0.93% in the slice, 4.26% at the top | `dpi_slice_signoff`, `lobelia_dpi_route` (3d85d03) |
 | Cells | about 27,000 a slice, 231,000 in all | 24,444 a slice and 216,520 in all, placed | `runs/index.rst` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants,coverage` (37d7706) |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `dpi_slice_signoff` (3d85d03) |
@@ -56,8 +63,10 @@ checks with their self-test.
 
 Open, with the reason:
 
-- The top level's routing, GDS and full sign-off. Its layout must be rebuilt
-  from the frozen RTL and in the die below.
+- The top level's sign-off. Its layout must be rebuilt from the frozen RTL
+  and in the die below, with crossing entries, a written hold exception for
+  the register crossing in `shift`, and a grid and supply sources that hold
+  the top's drop to 2%.
 - Flat utilization is 56.2% in the die of 540 by 270 um. The die of the RTL
   freeze below gives 50%.
 - Flat hold (run `flat_timing`, on the layout before the freeze) misses by
