@@ -11,7 +11,7 @@ CHECK_TOP_DB ?= $(BUILD)/lobelia_dpi/6_final.odb
 CHECK_SLICE_REPORT ?= $(BUILD)/signoff/dpi_slice/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/lobelia_dpi/report.json
 CHECK_CORNERS ?= ss tt ff
-CHECK_SLICE_TIMING ?= $(if $(SLICE_TIMING),$(SLICE_TIMING),$(BUILD)/lobelia_dpi/slice_cts)
+CHECK_SLICE_TIMING ?= $(BUILD)/dpi_slice/abstract
 
 # The checks have no file prerequisites, so that they never start a flow
 # stage. A missing input fails the check.

@@ -15,6 +15,8 @@ set clock core_clk
 # uses (SLICE_TIMING), since the abstract's clock pin carries the load of
 # every slice flop.
 if {$level eq "lobelia_dpi"} {
+  if {![info exists ::env(SLICE_TIMING)]} { fail "no slice views named in SLICE_TIMING" }
+  set slice_timing $::env(SLICE_TIMING)
   add_block dpi_slice $slice_timing
   puts "check_clock_tree: slice views from $slice_timing"
   read_top_libs $corners
@@ -71,7 +73,11 @@ if {$level eq "lobelia_dpi"} {
 }
 
 # read the constraints
+# The slice is read without its port drivers, as its views are written,
+# because at the top the real driver's delay is already in the arrival at
+# the slice clock pin.
 set ::clock_tree_built 1
+if {$level eq "dpi_slice"} { set ::timing_model_view 1 }
 read_constraints $sdc_func
 if {$level eq "lobelia_dpi"} { set_top_wire_model } else { set_wire_model }
 
