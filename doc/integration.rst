@@ -9,15 +9,17 @@ around it. Ports and registers are given in *Interface of lobelia-dpi*.
 Placement and supplies
 ----------------------
 
-The block is a rectangle twice as wide as it is high. The window input and
+The block is a rectangle of 572 by 286 um. The window input and
 metadata output pins are on the west edge, the match record pins on the east
 edge, the register port and ``cfg_clk`` on the north edge, and ``core_clk``,
 ``core_rst_n`` and the scan pins on the south edge. Place the parser and the
 metadata bridge to the west and the event logger to the east.
 
 Signal routing inside the block uses M1 to M7. M8 and M9 carry power, and the
-block is fed on its M9 straps. Route chip-level signals over the block on M8
-and above only where your own power plan allows it. The static drop inside
+block is fed on its M9 straps, which are its supply pins: 1.6 um wide, in VDD
+and VSS pairs 13.608 um apart across the whole die. M8 is covered by 1.6 um
+straps at a pitch of 5.4 um, so chip-level signals cannot cross the block on
+M8. Drop your chip grid's vias onto the M9 straps along their length. The static drop inside
 the block is held to 3% of the supply, 1% in the slices and 2% at the top,
 with the bumps or straps of the chip as the sources. The budget assumes
 3.0 mW for each transition bank and 1.2 mW for each window buffer.

@@ -344,19 +344,25 @@ signoff counts a slice as one macro at the top and reads about 80% there.
 At 50% the core is about 145,000 um2, which gives about 540 by 270 um. The
 final revision's 8% more logic adds about 2,100 um2, for about 51%.
 
-The slices stand in two rows of four. The south row is placed R0 and the
-north row MX, so every slice faces the spine with its pin edge. Four slices of
-124 um and three channels of at most 12 um take 532 um of the 540 um width.
-Two rows of 116 um and a spine of 30 um take 262 um of the 270 um height. The
-spine holds the top logic and its links. Its west end holds the input
-register, the dispatcher and the metadata output next to the west pins, its
-east end the match arbiter next to the east pins, and each column's link
-registers and merge registers sit in the spine beside that column.
+At RTL freeze the measured flat areas were 31,758 um2 of cells and 46,816 um2
+of macros, so the die was fixed at 572 by 286 um. The core is the die less a
+ring of 3.78 um (14 rows), 564.44 by 278.44 um, which gives 50.0%.
+
+The slices stand in two rows of four, centred in the core. The south row is
+placed R0 and the north row MX, so every slice faces the spine with its pin
+edge. Four slices of 124.2 um and three channels of 11.88 um take 532.44 um of
+the core's width, which leaves about 16 um of rows at each end. Two rows of
+116.1 um and a spine of 45.9 um take 278.1 um of the core's height. The spine
+holds the top logic and its links. Its west end holds the input register, the
+dispatcher and the metadata output next to the west pins, its east end the
+match arbiter next to the east pins, and each column's link registers and
+merge registers sit in the spine beside that column.
 
 The widest cut of the spine carries about 330 nets: three window links of
-about 68 wires, the 65-bit metadata bus, records and control. Thirty um of
-M4 at a 48 nm pitch and of M6 at 64 nm give about 1,090 horizontal tracks, or
-about 800 after power straps and the top's own cell pins.
+about 68 wires, the 65-bit metadata bus, records and control. The spine's
+45.9 um of M4 at a 48 nm pitch and of M6 at 64 nm give about 1,670
+horizontal tracks, or about 1,250 after power straps and the top's own cell
+pins.
 
 A slice is about 124 by 116 um. The macros take 5,850 um2 and the cells about
 3,000 um2, so signoff reads about 62% at the slice level. Each engine's four
@@ -372,9 +378,29 @@ kept free for the final revision's depth checks.
 Signal routing uses M1 to M6 in the slices and M1 to M7 at the top, so top
 nets cross slices only on M7. The slice grid has M1 and M2 rails and M5 and
 M6 straps, which also reach the banks' M4 supply pins, and its supply pins are
-on M6. The top adds M7 straps over the slices and M8 and M9 straps, and is fed
-on M9. The static drop limit of 3% per rail is shared as 1.0% in the slice and
+on M6. The static drop limit of 3% per rail is shared as 1.0% in the slice and
 2.0% at the top, with 3.0 mW for each bank and 1.2 mW for each window buffer.
+
+The top grid adds these layers:
+
+.. table:: Top power grid
+
+   ======= ========= ========= ==========================================
+   Layer   Width     Pitch     Placement
+   ======= ========= ========= ==========================================
+   M7      0.544 um  5.67 um   24 pairs a column, one pair on each slice's
+                               centre line
+   M8      1.6 um    5.4 um    across the whole core
+   M9      1.6 um    13.608 um 10 pairs a column, one pair on each slice's
+                               centre line, the block's supply pins
+   ======= ========= ========= ==========================================
+
+The M7 and M9 pitches divide the column pitch of 136.08 um, so every slice sees
+the same straps. The drop analysis of signoff joins a slice's current to the
+middle of each of its M6 supply straps, so a VDD and VSS pair straddles each
+slice's centre line on M7 and on M9, and M8 at the slice strap pitch keeps the
+M7 runs short. M7 carries almost no signal wires at the top, so the straps
+cost no routing.
 
 Clocking
 --------
@@ -383,7 +409,10 @@ Clocking
 channel to the centre of the spine, and branches east and west along the
 spine to the four columns. Each branch feeds the clock pins of the column's
 two slices and the column's top logic. ``cfg_clk`` enters at the centre of
-the north edge and clocks only the register front end.
+the north edge and clocks only the register front end. It hangs from a delay
+chain set like the columns' chains, so its registers are clocked with the
+core registers, because in ``shift`` both clocks run in phase and the paths
+from the config registers into core registers must meet hold.
 
 .. table:: Clock budget
 
@@ -419,3 +448,11 @@ one clock domain, so no lockup latch is needed between domains. Each slice
 has two chains of about 1,800 flops on its own scan ports, and the top adds
 two core chains and one config chain. Clock gates take ``scan_en`` on their
 test enable. No chain ends on a synchronizer's first stage.
+
+Hold is repaired in both modes at the top. The functional constraints leave
+the clocks asynchronous and the reset and scan ports without a hold check, so
+after the clock tree a second session repairs hold with the ``shift``
+constraints. Detailed routing took up to 15 ps of fast-corner hold from the
+global routes, so the repair on the global routes keeps 20 ps, and two rounds
+on the routed top, first in ``shift`` and then in ``func``, repair slew and
+hold on the extracted wires and route only the nets that changed.

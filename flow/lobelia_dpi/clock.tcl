@@ -72,10 +72,12 @@ for {set pair 0} {$pair < $slice_columns / 2} {incr pair} {
 }
 puts [format "clock: trunk of %d buffers, centre at %.3f %.3f um" [llength $trunk_cells] $centre_x $spine_y]
 
-# Route the trunk's long wires at double width and spacing, since their
-# resistance is most of its delay. The column nets are left out, because
-# the global router cannot reach the slice clock pins with the wide rule.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Route the trunk's long wires at double spacing. They keep the minimum
+# width: the deck forbids even multiples of it, and at triple width the
+# joins of the wide wires to their vias broke the router's rectangle rule on
+# M5 in ways that it could not repair. The column nets are left out, because
+# the global router cannot reach the slice clock pins with the rule.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_cells {
   if {![string match clock_column_* $name]} { assign_ndr -ndr clock_trunk -net clknet_$name }
 }
@@ -91,88 +93,118 @@ foreach iterm $flop_pins {
   dict lappend column_flops $best $iterm
 }
 
-# delay chain from each branch to the root of a column's register tree
+# delay chains ahead of the register trees
 # The register trees hang late, so that their registers are clocked with
-# the slices' own flops. They hang from the branch net ahead of the column
-# buffer, because a tree and one stage behind the column buffer were
-# already later than the slice flops. Stages are added or taken at the head
-# of a chain, and the tail keeps driving the tree's root net.
+# the slices' own flops. A column's tree hangs from its branch net ahead of
+# the column buffer, because a tree and one stage behind the column buffer
+# were already later than the slice flops. Stages are added or taken at the
+# head of a chain, and the tail keeps driving the tree's root net.
 set chain_count 0
-proc add_chain_stage {column} {
-  global chains branch_nets column_xs chain_count spine_y clock_delay_buffer dbu
+proc add_chain_stage {key} {
+  global chains chain_sources chain_places chain_count clock_delay_buffer
   set name clock_delay_$chain_count
   incr chain_count
-  set x [expr {[lindex $column_xs $column] / double($dbu)}]
-  set output [add_clock_cell $name $clock_delay_buffer [lindex $branch_nets $column] $x [expr {$spine_y + 2.0}]]
+  lassign [dict get $chain_places $key] x y
+  set output [add_clock_cell $name $clock_delay_buffer [dict get $chain_sources $key] $x $y]
   set stage [[ord::get_db_block] findInst $name]
-  set chain [dict get $chains $column]
+  set chain [dict get $chains $key]
   if {[llength $chain]} {
     set head [[lindex $chain 0] findITerm A]
     $head disconnect
     $head connect $output
   }
-  dict set chains $column [linsert $chain 0 $stage]
+  dict set chains $key [linsert $chain 0 $stage]
 }
 
-proc remove_chain_stage {column} {
-  global chains branch_nets
-  set chain [dict get $chains $column]
+proc remove_chain_stage {key} {
+  global chains chain_sources
+  set chain [dict get $chains $key]
   set head [lindex $chain 0]
   set output [[$head findITerm Y] getNet]
   set next [[lindex $chain 1] findITerm A]
   $next disconnect
-  $next connect [lindex $branch_nets $column]
+  $next connect [dict get $chain_sources $key]
   odb::dbInst_destroy $head
   odb::dbNet_destroy $output
-  dict set chains $column [lrange $chain 1 end]
+  dict set chains $key [lrange $chain 1 end]
+}
+
+# Hang a set of register clock pins from a new chain and return its root.
+proc add_chain {key source x y iterms} {
+  global chains chain_sources chain_places clock_delay_stages
+  dict set chains $key {}
+  dict set chain_sources $key $source
+  dict set chain_places $key [list $x $y]
+  add_chain_stage $key
+  set root [[[lindex [dict get $chains $key] end] findITerm Y] getNet]
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $root
+  }
+  for {set stage 1} {$stage < $clock_delay_stages} {incr stage} { add_chain_stage $key }
+  puts "clock: chain $key, [llength $iterms] registers on [$root getName]"
+  return [$root getName]
 }
 
 set chains {}
+set chain_sources {}
+set chain_places {}
 set roots {}
+set chain_flops {}
+set chain_clocks {}
 for {set column 0} {$column < $slice_columns} {incr column} {
-  dict set chains $column {}
-  add_chain_stage $column
-  set root [[[lindex [dict get $chains $column] end] findITerm Y] getNet]
-  foreach iterm [dict get $column_flops $column] { $iterm connect $root }
-  lappend roots [$root getName]
-  for {set stage 1} {$stage < $clock_delay_stages} {incr stage} { add_chain_stage $column }
-  puts "clock: column $column, [llength [dict get $column_flops $column]] top registers on [$root getName]"
+  set x [expr {[lindex $column_xs $column] / double($dbu)}]
+  lappend roots [add_chain $column [lindex $branch_nets $column] $x [expr {$spine_y + 2.0}] [dict get $column_flops $column]]
+  dict set chain_flops $column [dict get $column_flops $column]
+  dict set chain_clocks $column $clock_port
 }
 
-# register trees of both clocks
-set cfg_net [[$block findBTerm cfg_clk] getNet]
+# The config registers are delayed by as much. In shift mode both clocks
+# run in phase, and the paths from the config registers into the core
+# registers would otherwise miss hold by the difference in insertion.
+set cfg_bterm [$block findBTerm cfg_clk]
+set cfg_net [$cfg_bterm getNet]
+set cfg_pins [$cfg_net getITerms]
+set cfg_box [lindex [[lindex [$cfg_bterm getBPins] 0] getBoxes] 0]
+set cfg_x [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2.0 / $dbu}]
+set cfg_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 1.0}]
+lappend roots [add_chain cfg $cfg_net $cfg_x $cfg_y $cfg_pins]
+dict set chain_flops cfg $cfg_pins
+dict set chain_clocks cfg cfg_clk
+
+# register trees
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat $roots [$cfg_net getName]] \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
 
-# Set each chain's length so that the column's mean register arrival is the
+# Set each chain's length so that the mean arrival of its registers is the
 # mean slice pin arrival plus the slice's own insertion, at the slow corner.
 # Each round measures the delay of a stage from the chain as it stands.
 set target_insertion [dict get $slice_clock_insertion ss]
 for {set round 0} {$round < 3} {incr round} {
   lassign [arrival_range $slice_pins $clock_port ss] pin_low pin_high pin_mean
   set changed 0
-  dict for {column chain} $chains {
-    lassign [arrival_range [dict get $column_flops $column] $clock_port ss] flop_low flop_high flop_mean
-    set chain_in [arrival [pin_of [[lindex $chain 0] findITerm A]] $clock_port ss]
-    set chain_out [arrival [pin_of [[lindex $chain end] findITerm Y]] $clock_port ss]
+  dict for {key chain} $chains {
+    set clock [dict get $chain_clocks $key]
+    lassign [arrival_range [dict get $chain_flops $key] $clock ss] flop_low flop_high flop_mean
+    set chain_in [arrival [pin_of [[lindex $chain 0] findITerm A]] $clock ss]
+    set chain_out [arrival [pin_of [[lindex $chain end] findITerm Y]] $clock ss]
     set stage_delay [expr {($chain_out - $chain_in) / [llength $chain]}]
     set error [expr {$pin_mean + $target_insertion - $flop_mean}]
     set change [expr {round($error / $stage_delay)}]
-    puts [format "clock: round %d, column %d, slice pins %.1f ps, registers %.1f ps, target %.1f ps, %d stages of %.1f ps, %+d" \
-      $round $column $pin_mean $flop_mean [expr {$pin_mean + $target_insertion}] [llength $chain] $stage_delay $change]
+    puts [format "clock: round %d, chain %s, slice pins %.1f ps, registers %.1f ps, target %.1f ps, %d stages of %.1f ps, %+d" \
+      $round $key $pin_mean $flop_mean [expr {$pin_mean + $target_insertion}] [llength $chain] $stage_delay $change]
     if {[llength $chain] + $change < 1} {
-      error "clock: the register tree of column $column alone is [format %.0f [expr {-$error}]] ps late against the slices"
+      error "clock: the register tree of chain $key alone is [format %.0f [expr {-$error}]] ps late against the slices"
     }
     for {} {$change > 0} {incr change -1} {
-      add_chain_stage $column
+      add_chain_stage $key
       set changed 1
     }
     for {} {$change < 0} {incr change} {
-      remove_chain_stage $column
+      remove_chain_stage $key
       set changed 1
     }
   }
@@ -184,7 +216,7 @@ for {set round 0} {$round < 3} {incr round} {
 move_sinks_off_branches
 detailed_placement
 foreach name $trunk_cells { [$block findInst $name] setPlacementStatus FIRM }
-dict for {column chain} $chains {
+dict for {key chain} $chains {
   foreach inst $chain { $inst setPlacementStatus FIRM }
 }
 estimate_parasitics -placement
@@ -192,10 +224,10 @@ estimate_parasitics -placement
 # tree figures without derates
 report_top_clock {ss ff} $slice_clock_insertion $report_dir/4_clock.rpt
 foreach corner {ss ff} {
-  dict for {column iterms} $column_flops {
-    lassign [arrival_range $iterms $clock_port $corner] low high mean count
-    puts [format "clock: %s column %d, %d top registers %.1f to %.1f ps, mean %.1f ps, %d delay stages" \
-      $corner $column $count $low $high $mean [llength [dict get $chains $column]]]
+  dict for {key iterms} $chain_flops {
+    lassign [arrival_range $iterms [dict get $chain_clocks $key] $corner] low high mean count
+    puts [format "clock: %s chain %s, %d registers %.1f to %.1f ps, mean %.1f ps, %d delay stages" \
+      $corner $key $count $low $high $mean [llength [dict get $chains $key]]]
   }
 }
 
@@ -223,4 +255,4 @@ report_timing $report_dir/4_timing.rpt
 puts "hold: [llength [get_cells -quiet hold*]] hold buffers"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-write_stage $build_dir/4_cts.odb
+write_stage $build_dir/4_1_cts.odb

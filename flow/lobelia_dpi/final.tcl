@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set ::clock_tree_built 1
 
-open_top_stage $build_dir/5_route.odb {ss ff}
+open_top_stage $build_dir/5_3_hold_func.odb {ss ff}
 set_propagated_clock [all_clocks]
 global_connect
 

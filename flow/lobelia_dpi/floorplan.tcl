@@ -34,19 +34,25 @@ set channel [expr {$column_pitch - $slice_width}]
 set array_width [expr {($slice_columns - 1) * $column_pitch + $slice_width}]
 set north_offset [expr {ceil(($spine_height + $slice_height) / $row_height) * $row_height}]
 set array_height [expr {$north_offset + $slice_height}]
-if {$array_width > $die_width || $array_height > $die_height} {
-  error "floorplan: a slice array of $array_width x $array_height um does not fit the $die_width x $die_height um die"
+set core_width [expr {$die_width - 2 * $core_inset}]
+set core_height [expr {$die_height - 2 * $core_inset}]
+if {$array_width > $core_width || $array_height > $core_height} {
+  error "floorplan: a slice array of $array_width x $array_height um does not fit the $core_width x $core_height um core"
 }
 puts [format "floorplan: slice %.3f x %.3f um, grid %.3f um, channel %.3f um, spine %.3f um" \
   $slice_width $slice_height $grid $channel [expr {$north_offset - $slice_height}]]
 
-# make the core the slice array, centred in the die
-# The slices then stand flush with the core edges, and the only rows are in
-# the spine and the channels.
-set core_x0 [expr {round(($die_width - $array_width) / 2 / $grid) * $grid}]
-set core_y0 [expr {round(($die_height - $array_height) / 2 / $row_height) * $row_height}]
-set core_area [list $core_x0 $core_y0 [expr {$core_x0 + $array_width}] [expr {$core_y0 + $array_height}]]
+# centre the slice array in the core
+# The array's corner stays on the placement grid and the slice pin tracks,
+# and on a row edge.
+set core_x0 $core_inset
+set core_y0 $core_inset
+set array_x0 [expr {round(($die_width - $array_width) / 2 / $grid) * $grid}]
+set array_y0 [expr {$core_y0 + floor(($core_height - $array_height) / 2 / $row_height) * $row_height}]
+set core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $kit_site
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, slice array at %.3f %.3f" \
+  $die_width $die_height $core_width $core_height $array_x0 $array_y0]
 source $kit_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -71,11 +77,11 @@ if {[llength $slices] != 2 * $slice_columns} {
 }
 set index 0
 foreach inst $slices {
-  set x [expr {$core_x0 + $index / 2 * $column_pitch}]
+  set x [expr {$array_x0 + $index / 2 * $column_pitch}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $array_y0] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $north_offset}]] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$array_y0 + $north_offset}]] -orientation MX
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

@@ -14,10 +14,29 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# M7 over the whole array, M8 and M9 above it, fed on M9
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $top_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $feed_strap_pitch -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $feed_strap_pitch -offset 5.0
+# M7 and M9 in pairs over each slice's centre line
+# signoff's solver joins a slice's current to each of its M6 supply straps
+# at the strap's middle, so a VDD and VSS pair of M7 and of M9 straddles the
+# slices' centre line, and M8 crosses the M7 straps at the slice strap pitch.
+set slice_centre {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "dpi_slice"} continue
+  set box [$inst getBBox]
+  set slice_centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  break
+}
+proc strap_offset {centre gap width pitch} {
+  set offset [expr {fmod($centre - ($gap + $width) / 2.0 - $::core_inset, $pitch)}]
+  return [format %.3f [expr {$offset < 0 ? $offset + $pitch : $offset}]]
+}
+set top_strap_pitch [format %.3f [expr {$column_pitch / $top_straps_per_column}]]
+set feed_strap_pitch [format %.3f [expr {$column_pitch / $feed_straps_per_column}]]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch $top_strap_pitch \
+  -offset [strap_offset $slice_centre 1.056 0.544 $top_strap_pitch]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $cross_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch $feed_strap_pitch \
+  -offset [strap_offset $slice_centre 1.2 1.6 $feed_strap_pitch]
+puts "pdn: M7 pitch $top_strap_pitch um, M9 pitch $feed_strap_pitch um, centred on x $slice_centre um"
 
 # vias
 # The default via arrays from M6 to M7 and from M8 to M9 break the cut

@@ -39,10 +39,12 @@ if {$step eq "global"} {
   report_corner_slack {ss ff}
 
   # repair what the routes moved, and route the changes
+  # A margin on slew, since the extracted wires after detailed routing are
+  # a little slower than the global routes (0.321 ns against 0.32 at SS).
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -75,7 +77,10 @@ set_propagated_clock [all_clocks]
 
 # route M2 to M7, with M1 for pin access only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Stop after twelve passes. Late passes on a few stubborn markers took up to
+# seven minutes each, and the nets that still carry markers are routed
+# again in the first hold round.
+detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so the check finds nothing
 # to repair. It runs to record that.

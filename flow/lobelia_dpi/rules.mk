@@ -68,12 +68,17 @@ lobelia_dpi_BACKEND = $(FLOW_LIB) flow/lib/clock.tcl $(lobelia_dpi_SETUP) \
   $(addprefix flow/lib/,route.tcl top_open.tcl top_checks.tcl top_clock.tcl top_pins.tcl)
 
 $(lobelia_dpi_DIR)/4_cts.sig: $(lobelia_dpi_DIR)/3_place.odb FORCE
-	$(call signature,$(lobelia_dpi_DIR)/3_place.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/clock.tcl,$(OPENROAD_VERSION))
+	$(call signature,$(lobelia_dpi_DIR)/3_place.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/clock.tcl \
+	  flow/lobelia_dpi/shift_hold.tcl constraints/lobelia_dpi.shift.sdc,$(OPENROAD_VERSION))
 $(lobelia_dpi_DIR)/4_cts.odb: $(lobelia_dpi_DIR)/4_cts.sig
 	@echo "clock tree: lobelia_dpi, log in $(@D)/logs/4_cts.log"
 	$(lobelia_dpi_ENV) $(OPENROAD) flow/lobelia_dpi/clock.tcl > $(@D)/logs/4_cts.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/4_cts.log | tail -20; exit 1; }
 	@grep '^clock: \(ss\|ff\) [0-9s]\|^cells:\|^timing:\|^hold:' $(@D)/logs/4_cts.log
+	@echo "shift hold: lobelia_dpi, log in $(@D)/logs/4_2_shift_hold.log"
+	$(lobelia_dpi_ENV) $(OPENROAD) flow/lobelia_dpi/shift_hold.tcl > $(@D)/logs/4_2_shift_hold.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/4_2_shift_hold.log | tail -20; exit 1; }
+	@grep '^timing:\|^hold:' $(@D)/logs/4_2_shift_hold.log
 
 $(lobelia_dpi_DIR)/5_1_grt.sig: $(lobelia_dpi_DIR)/4_cts.odb FORCE
 	$(call signature,$(lobelia_dpi_DIR)/4_cts.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/route.tcl \
@@ -92,8 +97,30 @@ $(lobelia_dpi_DIR)/5_route.odb: $(lobelia_dpi_DIR)/5_route.sig
 	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/5_route.log | tail -20; exit 1; }
 	@grep '^timing:\|^clock: \(ss\|ff\) [0-9s]\|DRT-0199' $(@D)/logs/5_route.log
 
-$(lobelia_dpi_DIR)/6_final.sig: $(lobelia_dpi_DIR)/5_route.odb FORCE
-	$(call signature,$(lobelia_dpi_DIR)/5_route.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/final.tcl \
+# hold repair on the routed top, a round for each mode
+$(lobelia_dpi_DIR)/5_2_hold_shift.sig: $(lobelia_dpi_DIR)/5_route.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/5_route.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
+	  constraints/lobelia_dpi.shift.sdc,$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/5_2_hold_shift.odb: $(lobelia_dpi_DIR)/5_2_hold_shift.sig
+	@echo "hold repair, shift: lobelia_dpi, log in $(@D)/logs/5_2_hold_shift.log"
+	$(lobelia_dpi_ENV) ECO_MODE=shift ECO_STAGE=5_2_hold_shift ECO_IN=$(@D)/5_route.odb ECO_SPEF=$(@D)/5_route.spef \
+	  ECO_MARKERS=$(@D)/reports/5_route_drc.rpt \
+	  $(OPENROAD) flow/lobelia_dpi/hold_eco.tcl > $(@D)/logs/5_2_hold_shift.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/5_2_hold_shift.log | tail -20; exit 1; }
+	@grep '^timing:\|^eco:\|DRT-0199' $(@D)/logs/5_2_hold_shift.log
+
+$(lobelia_dpi_DIR)/5_3_hold_func.sig: $(lobelia_dpi_DIR)/5_2_hold_shift.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/5_2_hold_shift.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/hold_eco.tcl,$(OPENROAD_VERSION))
+$(lobelia_dpi_DIR)/5_3_hold_func.odb: $(lobelia_dpi_DIR)/5_3_hold_func.sig
+	@echo "hold repair, func: lobelia_dpi, log in $(@D)/logs/5_3_hold_func.log"
+	$(lobelia_dpi_ENV) ECO_MODE=func ECO_STAGE=5_3_hold_func ECO_IN=$(@D)/5_2_hold_shift.odb ECO_SPEF=$(@D)/5_2_hold_shift.spef \
+	  ECO_MARKERS=$(@D)/reports/5_2_hold_shift_drc.rpt \
+	  $(OPENROAD) flow/lobelia_dpi/hold_eco.tcl > $(@D)/logs/5_3_hold_func.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $(@D)/logs/5_3_hold_func.log | tail -20; exit 1; }
+	@grep '^timing:\|^eco:\|DRT-0199' $(@D)/logs/5_3_hold_func.log
+
+$(lobelia_dpi_DIR)/6_final.sig: $(lobelia_dpi_DIR)/5_3_hold_func.odb FORCE
+	$(call signature,$(lobelia_dpi_DIR)/5_3_hold_func.odb $(lobelia_dpi_BACKEND) flow/lobelia_dpi/final.tcl \
 	  $(wildcard $(SLICE_GDS)),$(OPENROAD_VERSION))
 $(lobelia_dpi_DIR)/6_final.odb: $(lobelia_dpi_DIR)/6_final.sig
 	@echo "final: lobelia_dpi, log in $(@D)/logs/6_final.log"

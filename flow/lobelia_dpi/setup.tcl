@@ -48,16 +48,19 @@ set sdc_func constraints/lobelia_dpi.func.sdc
 set sdc_shift constraints/lobelia_dpi.shift.sdc
 
 # outline
-# The die is fixed, with width twice height. The core is the slice array.
-set die_width 540.0
-set die_height 270.0
+# The die was fixed at RTL freeze for 50% flat utilization, with width twice
+# height. The core is the die less a ring of 14 rows, and the slice array
+# stands in its middle, with rows for the top's logic at both ends.
+set die_width 572.0
+set die_height 286.0
+set core_inset 3.78
 
 # slice array
 # Two rows of four slices with the spine between them. Channels are the
 # widest gap up to the limit at which every column stays on the site grid
 # and the slice pin tracks.
 set slice_columns 4
-set spine_height 30.24
+set spine_height 45.90
 set channel_limit 12.0
 set macro_halo 1.08
 
@@ -79,9 +82,13 @@ set pins_north_centre {cfg_clk cfg_rst_n}
 # power grid
 set rail_pitch 0.54
 set strap_pitch 5.4
-set top_strap_pitch 10.8
-set feed_strap_pitch 27.0
 set supply_pin_layer M9
+
+# M7 and M9 pitches divide the column pitch, so that every slice sees the
+# same straps. M8 runs across them at the slice's own strap pitch.
+set top_straps_per_column 24
+set feed_straps_per_column 10
+set cross_strap_pitch 5.4
 
 # placement
 set place_density 0.30
@@ -120,6 +127,10 @@ set clock_delay_stages 1
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10
+
+# Detailed routing took up to 15 ps of fast-corner hold slack that the
+# global routes had shown, so the repair on the global routes keeps more.
+set route_hold_margin 20
 
 # routing
 # The slice abstract and the floorplan's obstructions block M1 to M6 over
