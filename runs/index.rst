@@ -111,6 +111,24 @@ estimate.
      - not routed
      - not routed
      - 22,769 cells
+   * - ``lobelia_dpi_route``
+     - 4ccd423 (layout from 167688d's RTL)
+     - GDS
+     - +13.9 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 (router)
+     - 56.2% flat, 540 by 270 um
+   * - ``lobelia_dpi_signoff``
+     - 170e6dd, then rebuilt on 1d09de3's RTL
+     - sign-off, FAIL
+     - +13.7
+     - 0
+     - -3.9 (FF), -47.8 (``shift``, FF)
+     - 0
+     - 14 (M4.W.3, M5.W.3)
+     - IR drop 4.26%
 
 Sizing
 ------

@@ -35,3 +35,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains are stitched after global placement"
+
+# register crossing and resets (Resets and the register crossing, in the
+# design specification)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.front_request_q_reg", "u_regs.ack_sync.d_reg"]
+reason = "the register request and acknowledge each cross in a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.front_addr_q[*]_reg", "u_regs.front_we_q_reg", "u_regs.front_wdata_q[*]_reg", "load_field[*]_reg"]
+reason = "address, write enable, write data and the decoded field are held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata_q[*]_reg"]
+reason = "read data is held while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.sync.stage[*]_reg"]
+reason = "asserted at the port and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.sync.stage[*]_reg"]
+reason = "asserted at the port and released through its own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data is static in functional operation"
