@@ -56,8 +56,10 @@ simulation was run.
      - Every top flop is delayed into the slices' flop arrival window. Skew
        is split as 70 ps in a slice, 10 ps between slice clock pins, and top
        flops inside the slices' window.
-     - Insertion and skew script on the routed block, flat over both levels,
-       and flat hold timing at SS and FF (clock tree stage, not yet run).
+     - ``check-clock-tree`` and flat timing on the routed pair of
+       ``lobelia_dpi_rebuild``: top registers 335.6 to 361.2 ps at SS
+       against slice flops at about 347 ps, and no flat hold miss at SS, TT
+       or FF.
    * - R5
      - A 22 um spine needs about 543 nets across its widest cut against about
        600 usable tracks, with the top's own cells on M2 in the same strip.
@@ -66,15 +68,17 @@ simulation was run.
        metadata returns on one 65-bit bus. About 330 nets against about 800
        tracks.
      - Global route congestion of ``lobelia_dpi``, with the congestion map
-       in its run record.
+       in its run record (``lobelia_dpi_rebuild``, spine of 45.9 um, no
+       overflow).
    * - R6
      - No level measures 50% utilization as the plan defines it, since
        signoff counts a slice as one macro at the top.
      - moderate
      - Utilization is the flat cell and macro area over the core area,
        measured by the project's floorplan check.
-     - ``scripts/check_floorplan`` in CI on the placed slice, and on both
-       levels in ``make signoff``.
+     - ``scripts/check_floorplan`` in CI on the placed slice, and
+       ``check-utilization`` on both levels in ``make signoff`` (50.38% on
+       the routed pair of ``lobelia_dpi_rebuild``).
    * - R7
      - In the final revision a core reset clears the depth registers while
        tables survive, so every flow is abandoned after one byte.

@@ -129,13 +129,24 @@ estimate.
      - 0
      - 14 (M4.W.3, M5.W.3)
      - IR drop 4.26%
+   * - ``lobelia_dpi_rebuild``
+     - 6c8b73f
+     - GDS and sign-off, FAIL
+     - +75.1
+     - 0
+     - +3.3 (``shift``, SS), +8.6 (FF)
+     - 0
+     - 0 judged (337 of 1,682 windows)
+     - 50.38% flat, 572 by 286 um, 25,719 cells
 
 Sizing
 ------
 
 ``ENGINES`` is 2. With two engines a slice places at 24,444 cells and the
 block at 8 x 24,444 + 20,968 = 216,520 cells, against about 27,000 a slice
-and 231,000 in all in the requirements. One engine would remove one of the
+and 231,000 in all in the requirements. Routed, with the clock trees and hold
+buffers, the slice has 26,926 cells and the block 8 x 26,926 + 25,719 =
+241,127. One engine would remove one of the
 two engines with its banks, about a third of the slice's logic, and take the
 block further from both figures. The count is reported as it comes, with no
 logic added or removed to meet the estimate.
@@ -145,4 +156,5 @@ Other records
 
 ``flat_timing`` times the routed slice and the top before the RTL freeze as
 one flat block, with each slice copy's parasitics, in both modes at SS, TT
-and FF.
+and FF. The same script on the final pair of ``lobelia_dpi_rebuild`` is in
+that run's record.

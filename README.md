@@ -10,7 +10,7 @@ buffer, a class map, a match reporter and the metadata update. The top level
 arrival order, arbitrates match records and holds the register port. The
 block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros.
 
-<img src="runs/lobelia_dpi_place_skid.png" width="360" alt="placed top level: eight slices around the spine">
+<img src="runs/lobelia_dpi_rebuild.png" width="360" alt="routed top level: eight slices around the spine">
 
 The specification is the [Design specification of lobelia-dpi](doc/plan.rst),
 the ports and registers are in [Interface of lobelia-dpi](doc/interface.rst),
@@ -21,60 +21,61 @@ records are in [Run records](runs/index.rst).
 
 The design is **not signed off**. `dpi_slice` gives `SIGNOFF PASS` at its own
 level (run `dpi_slice_signoff`, commit 3d85d03). The top level `lobelia_dpi`
-is routed with no violations and streamed to GDS, but its layout comes from
-the RTL before commit 1d09de3 and the die of 540 by 270 um. A signoff run on
-it (run `lobelia_dpi_route`) passes bench, gatesim, equiv, lvs, routing,
-clocks, sdc, constrained, power and mutants, and fails crossings (entries not
-written yet), electrical (one pin at 0.321 ns against 0.32 ns), hold in
-`shift` on the register crossing, the slice LEF (an older abstract), IR drop
-(4.26% against the top's 2%) and rtl (the layout is older than the RTL).
-Its drc, levels and record checks had not finished when these figures were
-taken. Each miss stands in `signoff/pending`.
-Figures below name the run and commit that made them.
+is rebuilt from the frozen RTL in the die fixed at RTL freeze, 572 by 286 um,
+routed with no violations and streamed to GDS (run `lobelia_dpi_rebuild`,
+commit 6c8b73f). Its sign-off result is in
+[lobelia_dpi rebuild in the frozen die](runs/lobelia_dpi_rebuild.rst), and
+each miss stands in `signoff/pending`. Figures below name the run and commit
+that made them.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput on the workload | at most 4.5 cycles a window | 4.036 | bench `+test=workload` (37d7706) |
-| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | bench `+test=latency` (37d7706) |
-| Setup at SS, slice, extracted | no negative slack | +134.3 ps | `dpi_slice_signoff` (3d85d03) |
-| Hold at SS and FF, slice, extracted | no negative slack | +18.6 ps SS, +8.2 ps FF | `dpi_slice_signoff` (3d85d03) |
-| Setup at SS, top, placed | no negative slack | +53.9 ps, estimated wires | `lobelia_dpi_place_skid` (1d09de3) |
-| Setup and hold of the top, routed | no negative slack | setup met, hold in `shift` misses by 231 ps on the register crossing | `lobelia_dpi_route` (3d85d03, RTL before 1d09de3) |
-| Insertion and skew in a slice | 350 ps and 80 ps | 239 ps and 30 ps at SS, routed | `dpi_slice_signoff` (3d85d03) |
-| Port to the eight slice clock pins | 230 ps, within 10 ps | 190 to 191 ps at SS, estimated | `lobelia_dpi_cts` (3d85d03) |
-| Insertion and skew over the block | 595 ps and 100 ps | 430 ps and 56 ps at SS, flat | `flat_timing` (3a7e067) |
-| SLVT share | at most 28% | 10.0% flat after the clock tree | `check-slvt` (b2bd43c) |
-| Flat utilization | 50% | 56.2% at 540 x 270 um | `check-utilization` (see RTL freeze) |
-| Channels between slices | at most 12 um | 11.88 um | `lobelia_dpi_floorplan` (167688d) |
-| Routing layers | M6 slice, M7 top | M1 to M6 in the slice, routed | `dpi_slice_route` (3d85d03) |
-| Static IR drop | 3% per rail (1% slice, 2% top) | 0.93% in the slice, 4.26% at the top | `dpi_slice_signoff`, `lobelia_dpi_route` (3d85d03) |
-| Cells | about 27,000 a slice, 231,000 in all | 24,444 a slice and 216,520 in all, placed | `runs/index.rst` |
-| Mutants caught, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants,coverage` (37d7706) |
+| Throughput on the workload | at most 4.5 cycles a window | 4.036 | `lobelia_dpi_rebuild`, bench (6c8b73f) |
+| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | `lobelia_dpi_rebuild`, bench (6c8b73f) |
+| Setup and hold of the slice, extracted | no negative slack | setup +134.3 ps SS, hold +18.6 ps SS and +8.2 ps FF | `dpi_slice_signoff` (3d85d03) |
+| Setup of the top, extracted | no negative slack | +75.1 ps SS | `lobelia_dpi_rebuild` (6c8b73f) |
+| Hold of the top, extracted | no negative slack | `func` +31.2 ps SS, +8.6 ps FF; `shift` +3.3 ps SS, +4.9 ps FF | `lobelia_dpi_rebuild` (6c8b73f) |
+| Flat timing, both levels | no negative slack | setup +36.8 ps SS, hold +8.2 ps FF, crossing in `shift` +3.3 ps | `flat_timing` on the final pair (6c8b73f) |
+| Insertion and skew in a slice | 350 ps and 80 ps | 205.8 ps and 29.6 ps at SS | `check-clock-tree` (6c8b73f) |
+| Port to the eight slice clock pins | 230 ps, within 10 ps | 180.6 to 183.4 ps at SS | `lobelia_dpi_rebuild` (6c8b73f) |
+| Insertion and skew over the block | 595 ps and 100 ps | 404.4 ps and 68.8 ps at SS, flat | `flat_timing` on the final pair (6c8b73f) |
+| Clock slew | at most 60 ps at TT (signoff) | 76.3 ps on 7 `cfg_clk` register pins | `lobelia_dpi_rebuild` (6c8b73f) |
+| SLVT share | at most 28% | 9.95% flat | `check-slvt` (6c8b73f) |
+| Flat utilization | 50% | 50.38% at 572 x 286 um | `check-utilization` (6c8b73f) |
+| Channels between slices | at most 12 um | 11.88 um | `check-channels` (6c8b73f) |
+| Routing layers | M6 slice, M7 top | M1 to M6 in the slice, M2 to M7 at the top | `dpi_slice_signoff`, `lobelia_dpi_rebuild` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 0.93% + 0.91% = 1.84%, VSS 0.90% + 1.13% = 2.04% | `check-ir-sum` (6c8b73f) |
+| DRC of the top's GDS | no class beyond a stock block's | no judged marker on the 337 of 1,682 windows that signoff drew | `lobelia_dpi_rebuild` (6c8b73f) |
+| Cells | about 27,000 a slice, 231,000 in all | 26,926 a slice and 241,127 in all, routed | `check-slvt` (6c8b73f) |
+| Mutants caught, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `lobelia_dpi_rebuild` (6c8b73f) |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `dpi_slice_signoff` (3d85d03) |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only mutants,coverage` (37d7706) |
+| Coverage | 90% of lines and branches | 100% and 100% | `lobelia_dpi_rebuild` (6c8b73f) |
 
 Closed: the specification with the review's findings R1 to R14 and their
 tests, the reference model, the full-size RTL, the top-level testbench with
-twelve runs, constraints for both levels and both modes, the flow of both
-levels through placement with scan chains stitched, the slice through
-clock tree, routing, GDS and `SIGNOFF PASS`, the top's clock tree, flat
-timing, the scan shift simulation of all 19 chains (on the placed netlists), and the project's own
-checks with their self-test.
+twelve runs, constraints for both levels and both modes, both levels through
+scan, clock tree, routing and GDS from committed files, the slice's
+`SIGNOFF PASS`, the top's sign-off run with every miss listed, flat timing
+over both levels, the scan shift simulation of all 19 chains on the final
+netlists, and the project's own checks, all passing on the final pair, with
+their self-test (10 of 10 bad inputs caught).
 
 Open, with the reason:
 
-- The top level's sign-off. Its layout must be rebuilt from the frozen RTL
-  and in the die below, with crossing entries, a written hold exception for
-  the register crossing in `shift`, and a grid and supply sources that hold
-  the top's drop to 2%.
-- Flat utilization is 56.2% in the die of 540 by 270 um. The die of the RTL
-  freeze below gives 50%.
-- Flat hold (run `flat_timing`, on the layout before the freeze) misses by
-  6.7 ps at FF on window inputs, where the flat view moves the port reference
-  to the slices' mean arrival, and in `shift` on the register crossing
-  between the two clocks, which needs a constraint with its written reason.
-- Slice hold at FF is +8.2 ps, short of the 10 ps margin that was planned for
-  flat effects. Flat timing shows that no margin is needed inside the slices.
+- The top's clock slew: seven `cfg_clk` register pins of the register port,
+  at the north edge, see 76.3 ps at TT against signoff's 60 ps, because their
+  leaf buffer stands in the spine about 78 um away. Moving it to its sinks
+  on the routed top is the next change.
+- DRC of the top was judged on the 337 of its 1,682 windows of 10 um that
+  signoff drew, and the other windows were not checked.
+- Hold in `shift` is +3.3 ps at SS, within the rounds' 5 ps margin but with
+  little to spare, and the repair on the global routes buffers most scan
+  paths (3,119 hold buffers), because the flow times them with `scan_en`
+  free at a 20 ps margin.
+- `make signoff` has not been run as one command from a clean checkout.
+  Its steps were run one at a time on the build of commit 6c8b73f, with the
+  slice's stages and sign-off reused from commit 3d85d03, whose inputs are
+  unchanged.
 - The final revision is not built.
 
 ## RTL freeze
@@ -91,8 +92,8 @@ routed slice and the top after its clock tree (`check-utilization`), are:
 
 At 50% the core needs 157,150 um2. With width twice height and the top's
 core inset of 3.78 um, that is a die of about 572 by 286 um. The final
-revision's 8% more logic then gives about 51.5%. The die of the current top
-layout is 540 by 270 um.
+revision's 8% more logic then gives about 51.5%. The top is laid out in
+this die, and the final pair measures 50.38% (`check-utilization`).
 
 ## Tools
 
