@@ -142,7 +142,14 @@ Every other check of that part passed: ``crossings``, ``equiv``, ``rtl``,
 ``power``, ``ir``, ``slack``, ``electrical``, ``corners``, ``parasitics``,
 ``sdc``, ``constrained``, ``exceptions`` and ``levels``. Its other failures
 were pending rows under which nothing failed any more (``ir``, ``slack``,
-``electrical``, ``record``), which were then removed.
+``electrical``, ``record``), which were then removed. With the list updated,
+``--only clocks,slack,electrical,ir,record`` ended::
+
+   PASS  electrical   13 of 13 items passed, 362 s
+   PASS  slack        30 of 30 items passed, 362 s
+   OPEN  clocks       14 of 16 items passed, 500 s
+   PASS  ir           2 of 2 items passed, 1050 s
+   PASS  record       4 of 4 items passed, 0 s
 
 .. table:: Before and after, top level
 
