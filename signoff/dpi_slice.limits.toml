@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# slice outline, fixed at RTL freeze: 124.2 by 116.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 14420

@@ -109,3 +109,9 @@ max = 4.5
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 80
+
+# block outline, fixed at RTL freeze: 572 by 286 um, width twice height,
+# 50% flat utilization with the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 163600
