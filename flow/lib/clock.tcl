@@ -70,14 +70,22 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc drives_block {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 # Move register clock pins that hang on a branch net of the tree, among
 # buffers, to the nearest leaf net behind the same clock gate. Such a pin
 # is clocked a buffer stage ahead of its neighbours.
-proc move_sinks_off_branches {} {
+proc move_sinks_off_branches {{skip_block_leaves 0}} {
   set tree [clock_tree_nets]
   set leaves {}
   dict for {net info} $tree {
     lassign $info domain branch
+    if {$skip_block_leaves && [drives_block $net]} continue
     if {!$branch && [net_driver $net] ne "NULL"} {
       dict lappend leaves $domain [list $net {*}[iterm_centre [net_driver $net]]]
     }

@@ -85,3 +85,195 @@ proc report_top_clock {corners insertion file} {
   }
   close $handle
 }
+
+# Leaf nets of the trees below the given root nets
+proc clock_leaf_nets {roots} {
+  set block [ord::get_db_block]
+  set queue [lmap name $roots { $block findNet $name }]
+  set leaves {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        set branch 1
+      }
+    }
+    if {!$branch} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Bring every register within a radius (um, Manhattan) of its leaf buffer.
+# The tree builder hangs registers far from the rest of their clock, such
+# as the register port's flops at the north edge, on a branch point in the
+# spine. A leaf whose sinks lie together has its buffer moved to them. A
+# far group of sinks goes to another leaf of the same root within reach,
+# or else every group of the leaf gets a buffer of its own, so that its
+# sinks keep the same number of stages.
+proc bring_leaves_to_sinks {roots radius buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$radius * $dbu}]
+  set added 0
+  set moved 0
+  set joined 0
+  foreach root $roots {
+    set leaves [clock_leaf_nets [list $root]]
+    set drivers {}
+    foreach net $leaves {
+      if {[net_driver $net] ne "NULL"} { dict set drivers $net [iterm_centre [net_driver $net]] }
+    }
+    foreach net $leaves {
+      if {![dict exists $drivers $net]} continue
+      lassign [dict get $drivers $net] driver_x driver_y
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [list $iterm {*}[iterm_centre $iterm]] }
+      }
+      set far 0
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { incr far }
+      }
+      if {!$far} continue
+
+      # group the sinks around leaders
+      set groups {}
+      foreach sink [lsort -real -index 2 [lsort -real -index 1 $sinks]] {
+        lassign $sink iterm x y
+        set found -1
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          lassign [lindex $groups $index 0] leader leader_x leader_y
+          if {abs($x - $leader_x) + abs($y - $leader_y) <= $reach} {
+            set found $index
+            break
+          }
+        }
+        if {$found < 0} {
+          lappend groups [list $sink]
+        } else {
+          lset groups $found [concat [lindex $groups $found] [list $sink]]
+        }
+      }
+      set centres [lmap members $groups {
+        list [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / double([llength $members])}] \
+          [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / double([llength $members])}]
+      }]
+
+      # move the buffer to a leaf's only group
+      if {[llength $groups] == 1} {
+        lassign [lindex $centres 0] x y
+        set inst [[net_driver $net] getInst]
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+        dict set drivers $net [list $x $y]
+        incr moved
+        puts [format "clock: moved %s to the centre of its %d sinks at %.1f %.1f um" \
+          [$inst getName] [llength $sinks] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+
+        # repeat a long input wire halfway
+        set input [$inst findITerm A]
+        set source [$input getNet]
+        lassign [iterm_centre [net_driver $source]] source_x source_y
+        if {abs($x - $source_x) + abs($y - $source_y) > $reach} {
+          set name clock_leaf_[incr ::clock_leaf_count]
+          $input disconnect
+          set output [add_clock_cell $name $buffer $source \
+            [expr {($x + $source_x) / 2.0 / $dbu}] [expr {($y + $source_y) / 2.0 / $dbu}]]
+          $input connect $output
+          incr added
+          puts "clock: $name repeats the input of [$inst getName]"
+        }
+        continue
+      }
+
+      # hand far groups to other leaves within reach
+      set kept {}
+      set kept_centres {}
+      foreach members $groups centre $centres {
+        lassign $centre x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set best ""
+        if {$distance > $reach} {
+          set best_distance $reach
+          dict for {other position} $drivers {
+            if {$other eq $net} continue
+            lassign $position other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance <= $best_distance} {
+              set best $other
+              set best_distance $other_distance
+            }
+          }
+        }
+        if {$best eq ""} {
+          lappend kept $members
+          lappend kept_centres $centre
+          continue
+        }
+        foreach sink $members {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $best
+        }
+        incr joined
+        puts [format "clock: %d sinks of %s joined %s" [llength $members] [$net getName] [$best getName]]
+      }
+
+      # buffer each remaining group at its centre
+      set far 0
+      foreach members $kept centre $kept_centres {
+        lassign $centre x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { incr far }
+      }
+      if {!$far} continue
+      foreach members $kept centre $kept_centres {
+        lassign $centre x y
+        set name clock_leaf_[incr ::clock_leaf_count]
+        set output [add_clock_cell $name $buffer $net [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        foreach sink $members {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $output
+        }
+        incr added
+        puts [format "clock: %s at %.1f %.1f um takes %d sinks of %s" \
+          $name [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $members] [$net getName]]
+      }
+    }
+  }
+  puts "clock: $moved leaf buffers moved to their sinks, $joined groups joined other leaves, $added buffers added"
+}
+
+# Highest slew at a pin of each clock's tree, over the loaded corners
+proc report_clock_slew {ports} {
+  set block [ord::get_db_block]
+  foreach port $ports {
+    set queue [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    set worst 0
+    set worst_pin ""
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set slew [get_property [pin_of $iterm] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_clock_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+    puts [format "clock: %s slew at most %.1f ps, at %s" $port $worst $worst_pin]
+  }
+}

@@ -48,9 +48,12 @@ if {[llength $column_xs] != $slice_columns || $slice_columns % 2} {
 set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
 set centre_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+# The trunk's long wires are repeated halfway, because a single wire of
+# 136 um gave 79 ps of slew at the slow corner, routed.
 set net [add_clock_cell clock_trunk_port $clock_trunk_buffer $port_net $centre_x [expr {$core_y + 1.0}]]
+set net [add_clock_cell clock_trunk_middle $clock_trunk_buffer $net $centre_x [expr {($core_y + 1.0 + $spine_y) / 2.0}]]
 set centre_net [add_clock_cell clock_trunk_centre $clock_trunk_buffer $net $centre_x $spine_y]
-set trunk_cells {clock_trunk_port clock_trunk_centre}
+set trunk_cells {clock_trunk_port clock_trunk_middle clock_trunk_centre}
 
 # branches east and west along the spine
 # A branch buffer stands midway between two columns and a column buffer
@@ -60,8 +63,9 @@ set branch_nets {}
 for {set pair 0} {$pair < $slice_columns / 2} {incr pair} {
   set pair_xs [lrange $column_xs [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set middle [expr {([tcl::mathop::+ {*}$pair_xs]) / 2.0 / $dbu}]
-  set branch_net [add_clock_cell clock_branch_$pair $clock_trunk_buffer $centre_net $middle $spine_y]
-  lappend trunk_cells clock_branch_$pair
+  set net [add_clock_cell clock_repeater_$pair $clock_trunk_buffer $centre_net [expr {($centre_x + $middle) / 2.0}] $spine_y]
+  set branch_net [add_clock_cell clock_branch_$pair $clock_trunk_buffer $net $middle $spine_y]
+  lappend trunk_cells clock_repeater_$pair clock_branch_$pair
   foreach x $pair_xs {
     set column [lsearch $column_xs $x]
     set net [add_clock_cell clock_column_$column $clock_column_buffer $branch_net [expr {$x / double($dbu)}] $spine_y]
@@ -175,6 +179,10 @@ dict set chain_clocks cfg cfg_clk
 # register trees
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+
+# bring far sinks within reach of a leaf buffer
+set clock_leaf_count 0
+bring_leaves_to_sinks $roots $clock_leaf_radius $clock_leaf_buffer
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
@@ -213,7 +221,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # even out the leaves and legalize, then hold the trunk and chains in place
-move_sinks_off_branches
+# The slice clock nets are no leaves for registers.
+move_sinks_off_branches 1
 detailed_placement
 foreach name $trunk_cells { [$block findInst $name] setPlacementStatus FIRM }
 dict for {key chain} $chains {
@@ -253,6 +262,7 @@ check_top_setup $report_dir/4_check_setup.rpt
 report_cells $report_dir/4_cells.rpt
 report_timing $report_dir/4_timing.rpt
 puts "hold: [llength [get_cells -quiet hold*]] hold buffers"
+report_clock_slew [list $clock_port cfg_clk]
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 write_stage $build_dir/4_1_cts.odb

@@ -126,6 +126,12 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_stages 1
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# A leaf buffer drives sinks within this distance (um, Manhattan). At 78 um
+# a BUFx12 leaf gave 72 ps of clock slew at the slow corner on placement
+# estimates, against the 60 ps limit at the typical one.
+set clock_leaf_radius 30
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 
 # Detailed routing took up to 15 ps of fast-corner hold slack that the
