@@ -13,6 +13,10 @@ BLOCK_SKEW = 100.0
 SLICE_INSERTION = 350.0
 SLICE_SKEW = 80.0
 
+# signoff's clock slew limit at a clock pin, which the trees are built to
+# meet at every corner
+CLOCK_SLEW = 60.0
+
 
 def measure(level, database, corners, out_dir, threads, timeout):
     """Run the arrival script on one level. Returns the arrivals file, or None after a failure."""
@@ -43,14 +47,20 @@ def measure(level, database, corners, out_dir, threads, timeout):
 
 
 def read_arrivals(path):
-    """{corner: {"port": ps, "sink": {pin: ps}, "slice": {pin: ps}}}"""
+    """{corner: {"port": ps, "sink": {pin: ps}, "slice": {pin: ps}, "slew": {(clock, kind): {pin: ps}}}}"""
     result = {}
     for line in path.read_text().splitlines():
         if line.startswith("#"):
             print(f"check_clock_tree: {line[1:].strip()}")
             continue
-        corner, kind, name, value = line.split()
-        entry = result.setdefault(corner, {"port": None, "sink": {}, "slice": {}})
+        fields = line.split()
+        corner, kind = fields[0], fields[1]
+        entry = result.setdefault(corner, {"port": None, "sink": {}, "slice": {}, "slew": {}})
+        if kind == "slew":
+            clock, pin_kind, name, value = fields[2:]
+            entry["slew"].setdefault((clock, pin_kind), {})[name] = float(value)
+            continue
+        name, value = fields[2:]
         if kind == "port":
             entry["port"] = float(value)
         else:
@@ -92,6 +102,28 @@ def main():
     top_arrivals = read_arrivals(files["lobelia_dpi"]) if files["lobelia_dpi"] else None
 
     failed = not slice_arrivals or not top_arrivals
+
+    # clock slew of each level, judged at the clock pins
+    for level, arrivals in (("dpi_slice", slice_arrivals), ("lobelia_dpi", top_arrivals)):
+        if not arrivals:
+            continue
+        for corner in corners:
+            slews = arrivals.get(corner, {}).get("slew", {})
+            if not any(kind == "sink" for _, kind in slews):
+                print(f"check_clock_tree: FAIL, no clock slew read in {level} at {corner}")
+                failed = True
+                continue
+            for (clock, kind), values in sorted(slews.items()):
+                worst = max(values, key=values.get)
+                if kind == "sink":
+                    ok = values[worst] <= CLOCK_SLEW
+                    failed |= not ok
+                    print(f"check_clock_tree: {corner} {level} {clock} slew at clock pins: {values[worst]:.1f} ps "
+                          f"(at most {CLOCK_SLEW:g}) {'within' if ok else 'OVER'} at {worst}, {len(values)} pins")
+                else:
+                    print(f"check_clock_tree: {corner} {level} {clock} slew in the tree: {values[worst]:.1f} ps "
+                          f"at {worst}, {len(values)} pins")
+
     for corner in corners:
         # inside a slice, from its clock pin
         inside = None
@@ -135,7 +167,7 @@ def main():
                             f"{count} flat sinks, latest {flat_late_name}, earliest {flat_early_name}")
 
     if failed:
-        print("check_clock_tree: FAIL, insertion or skew not met or not measured")
+        print("check_clock_tree: FAIL, insertion, skew or clock slew not met or not measured")
         sys.exit(1)
     print("check_clock_tree: PASS")
 

@@ -155,5 +155,61 @@ foreach corner $corners {
   }
   puts "check_clock_tree: $level $corner: [dict size $sink_pins] sinks read"
 }
+# Slew at every pin of each clock's tree, as the larger of rise and fall.
+# Sinks are the register, gate and macro clock pins that the tree ends on.
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    fail "no slew at [get_full_name $pin] at $corner: [string trim $text]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc tree_pins {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set pins {}
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { return $pins }
+  set nets [list [$port getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set clock_cell [expr {[regexp {^(BUF|INV|HB|CKINV|ICG)} $master]}]
+      if {[$iterm isOutputSignal]} {
+        if {$clock_cell} { dict set pins $name tree }
+        continue
+      }
+      if {!$clock_cell} {
+        dict set pins $name sink
+        continue
+      }
+      dict set pins $name tree
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $pins
+}
+
+foreach clock_name {core_clk cfg_clk} {
+  set pins [tree_pins $clock_name]
+  if {![dict size $pins]} continue
+  foreach corner $corners {
+    dict for {name kind} $pins {
+      puts $handle "$corner slew $clock_name $kind $name [pin_slew [get_pins $name] $corner]"
+    }
+  }
+  puts "check_clock_tree: $level $clock_name: slew read at [dict size $pins] tree pins"
+}
 close $handle
 puts "check_clock_tree: wrote $::env(ARRIVALS)"
