@@ -43,6 +43,7 @@
       "+test=pauses",
       "+test=framing",
       "+test=backpressure",
+      "+test=record_burst",
       "+test=reset_traffic",
       "+test=reset_access",
       "+test=tables",

@@ -19,9 +19,11 @@ module dpi_reporter
 
   localparam int DEPTH = 16;
 
-  // Each engine can still deliver three records after the stall flag is
-  // seen: from the entry register, the bank read and the read being issued.
-  localparam int HEADROOM = 3 * ENGINES;
+  // The stall flag is registered, so each engine can still deliver four
+  // records after the count that raises it: one in the cycle the flag is
+  // set, then those in the entry register, the bank read and the read being
+  // issued.
+  localparam int HEADROOM = 4 * ENGINES;
 
   logic [DEPTH-1:0][RECORD_W-1:0] queue_q;
   logic [3:0]                     head_q;

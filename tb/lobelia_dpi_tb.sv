@@ -929,6 +929,82 @@ module lobelia_dpi_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // record_burst: a record on every byte with match_ready held low
+
+  localparam int SLOTS = 64;
+  localparam int RECORD_HOLD_CYCLES = 800;
+
+  // A record on offer must stay unchanged until it is taken
+  bit record_hold_check = 1'b0;
+  logic record_waiting = 1'b0;
+  logic [47:0] record_waiting_data = '0;
+
+  always @(posedge core_clk) begin
+    if (checking && record_hold_check && record_waiting && (!match_valid || match_data !== record_waiting_data))
+      fail($sformatf("record %012h on offer was %0s before it was taken", record_waiting_data,
+                     match_valid ? $sformatf("replaced by %012h", match_data) : "withdrawn"));
+    record_waiting = match_valid && !match_ready;
+    record_waiting_data = match_data;
+  end
+
+  task automatic test_record_burst();
+    longint hold_start;
+    int waited;
+    load_case("record_burst");
+    start_up(24, 10);
+    load_tables();
+    load_writes("record_burst_tables");
+    enable_scanning();
+    resync(0);
+    record_hold_check = 1'b1;
+
+    // A window of 64 records cannot finish while none leaves, so with every
+    // slot taken each slice holds eight windows, and both of its engines
+    // scan into a full record queue until match_ready rises.
+    match_ready_mode = READY_OFF;
+    hold_start = cycle;
+    fork
+      drive_segment(0);
+      begin
+        wait_core(RECORD_HOLD_CYCLES);
+        waited = 0;
+        while (cycle - last_win_ready_cycle < 200 && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        $display("[tb] record_burst: match_ready low for %0d cycles, %0d windows taken, %0d metadata words returned",
+                 cycle - hold_start, taken_last + 1, meta_next);
+        if (taken_last + 1 < SLOTS)
+          fail($sformatf("%0d windows taken with match_ready low, fewer than the %0d slots", taken_last + 1, SLOTS));
+        if (meta_next != 0)
+          fail($sformatf("%0d windows of 64 records returned their metadata while no record could leave", meta_next));
+        burst_max = 6;
+        match_ready_mode = READY_BURSTS;
+      end
+    join
+    wait_idle(30000, "full windows after the hold");
+
+    // mixed windows, match_ready low again and then low in 40% of cycles
+    match_ready_mode = READY_OFF;
+    meta_ready_mode = READY_BURSTS;
+    burst_max = 12;
+    fork
+      drive_segment(1);
+      begin
+        wait_core(300);
+        ready_low_percent = 40;
+        match_ready_mode = READY_RANDOM;
+      end
+    join
+    wait_idle(30000, "mixed windows");
+    meta_ready_mode = READY_ON;
+    match_ready_mode = READY_ON;
+    wait_core(20);
+    check_counters();
+    record_hold_check = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------
   // reset_traffic: each reset alone and both together in mid-traffic
 
   // Run 'segment' and assert a core reset (and a config reset) after 'delay' cycles
@@ -1471,6 +1547,7 @@ module lobelia_dpi_tb;
       "pauses": begin watchdog_cycles = 40000; test_pauses(); end
       "framing": begin watchdog_cycles = 40000; test_framing(); end
       "backpressure": begin watchdog_cycles = 60000; test_backpressure(); end
+      "record_burst": begin watchdog_cycles = 80000; test_record_burst(); end
       "reset_traffic": begin watchdog_cycles = 60000; test_reset_traffic(); end
       "reset_access": begin watchdog_cycles = 200000; test_reset_access(); end
       "tables": begin watchdog_cycles = 60000; test_tables(); end

@@ -476,6 +476,63 @@ def backpressure(rng):
     return stream
 
 
+# Four spare states whose every entry accepts, so each scanned byte gives a
+# record. Next state and tag depend on both state and class.
+BURST_STATES = [0x11, 0x6E, 0x35, 0x4A]
+
+
+def burst_tables():
+    """Bank words of the spare states, over the test DFA."""
+    assert not set(BURST_STATES) & set(VALID_STATES)
+    tables = BASE_TABLES.copy()
+    writes = []
+    for index, state in enumerate(BURST_STATES):
+        for cls in range(model.CLASSES):
+            target = BURST_STATES[(index + cls) % len(BURST_STATES)]
+            tables.set_entry(state, cls, target, 1, (67 * index + 29 * cls + 5) & 0xFF)
+        for bank in range(4):
+            for half in range(2):
+                word = state << 1 | half
+                value = tables.words[(bank, word)]
+                writes += [(model.REG_TABLE_LO, value & 0xFFFFFFFF),
+                           (model.REG_TABLE_HI, value >> 32),
+                           (model.REG_TABLE_WRITE, bank << 8 | word)]
+    return writes, tables
+
+
+BURST_WRITES, BURST_TABLES = burst_tables()
+
+
+def burst_window(stream, rng, count=model.WINDOW_BYTES):
+    """A window of random bytes that scans 'count' bytes in a spare state."""
+    offset = rng.randrange(0, 0x10000 - count)
+    if count < model.WINDOW_BYTES:
+        length = offset + count
+    else:
+        length = min(0xFFFF, offset + count + rng.randrange(0, 4000))
+    header = model.Meta(stream.new_flow(rng), offset, length, rng.choice(BURST_STATES), 0).pack()
+    stream.window(header, [rng.randrange(256) for _ in range(model.WINDOW_BYTES)])
+
+
+def record_burst(rng):
+    stream = Stream("record_burst")
+    # A: full windows, more than the block has slots
+    stream.segment(BURST_TABLES)
+    for _ in range(80):
+        burst_window(stream, rng)
+    # B: full, partial and one-word windows mixed
+    stream.segment()
+    for index in range(48):
+        count = (model.WINDOW_BYTES, rng.randrange(1, 9), rng.randrange(9, 64), model.WINDOW_BYTES)[index % 4]
+        burst_window(stream, rng, count)
+
+    # check that every scanned byte gives a record
+    for (header, _), (_, records, *_) in zip(stream.inputs, stream.windows):
+        meta = model.Meta.unpack(header)
+        assert len(records) == min(model.WINDOW_BYTES, meta.length - meta.offset), "a byte without a record"
+    return stream
+
+
 def reset_traffic(rng):
     stream = Stream("reset_traffic")
     for _ in range(7):
@@ -580,10 +637,12 @@ def main():
     write_registers("tables_sweep", SWEEP_WRITES, "class-map writes, each under a core reset")
     write_registers("tables_dropped", DROPPED_WRITES, "table write dropped by a config reset")
     write_registers("workload_restage", RESTAGE_WRITES, "bank word restaged ahead of a core reset")
+    write_registers("record_burst_tables", BURST_WRITES, "bank words of four states that accept on every byte")
 
     generators = [("workload", workload), ("latency", latency), ("passes", passes),
                   ("framing", framing), ("pauses", pauses), ("backpressure", backpressure),
-                  ("reset_traffic", reset_traffic), ("tables", tables), ("test_mode", test_mode)]
+                  ("reset_traffic", reset_traffic), ("tables", tables), ("test_mode", test_mode),
+                  ("record_burst", record_burst)]
     for index, (name, generate) in enumerate(generators):
         generate(random.Random(1000 + index)).write()
     for seed in (1, 2):
