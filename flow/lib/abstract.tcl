@@ -29,7 +29,10 @@ read_constraints $sdc_func
 set_wire_model
 if {$tree_built} { set_propagated_clock [all_clocks] }
 if {$routed} {
+  # Timing sees extracted wires only once they are read back as SPEF.
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out_dir/${design}_$tag.spef
+  read_spef $out_dir/${design}_$tag.spef
   puts "abstract: $corner timed on wires extracted from $::env(DATABASE)"
 } else {
   estimate_parasitics -placement

@@ -117,9 +117,10 @@ set scan_no_chain_end {*sync*stage*0*}
 # clock tree
 # The slice's flops are clocked this long after its clock pin, in ps by
 # corner. It is the rising max_clock_tree_path arc of the slice abstract
-# written from the routed slice. Top registers hang from delay chains, so
-# that they are clocked at the slice pin arrival plus this figure.
-set slice_clock_insertion {ss 165 ff 96}
+# written from the routed slice, timed on its extracted wires. Top registers
+# hang from delay chains, so that they are clocked at the slice pin arrival
+# plus this figure.
+set slice_clock_insertion {ss 206 ff 129}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_column_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
