@@ -106,13 +106,14 @@ endef
 # Stage rules of one hardened level, for a level name.
 define level_rules
 $(1)_DIR := $$(BUILD)/$(1)
-$(1)_JSON := designs/$(1).json
-$(1)_RTL = $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_JSON))
-$(1)_SETUP := flow/$(1)/setup.tcl constraints/$(1).func.sdc
+$(1)_DESIGN ?= $(1)
+$(1)_JSON ?= designs/$(1).json
+$(1)_RTL = $$(shell test -f $$($(1)_JSON) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_JSON))
+$(1)_SETUP ?= flow/$(1)/setup.tcl constraints/$(1).func.sdc
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) THREADS=$$(THREADS)
 
-$$($(1)_DIR)/1_synth.sig: FORCE
-	$$(call signature,flow/lib/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $$($(1)_JSON) $$($(1)_RTL),$$(YOSYS_VERSION))
+$$($(1)_DIR)/1_synth.sig: $$($(1)_SOURCES) FORCE
+	$$(call signature,flow/lib/synth.tcl flow/lib/kit.tcl $$(filter %.tcl,$$($(1)_SETUP)) $$($(1)_JSON) $$($(1)_RTL),$$(YOSYS_VERSION))
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.sig
 	@mkdir -p $$(@D)/logs
 	@echo "synth: $(1), log in $$(@D)/logs/1_synth.log"
@@ -181,7 +182,7 @@ check-floorplan-fails-$(1): $$($(1)_DIR)/3_1_place_global.odb
 # from the routed database or the stage that ABSTRACT_SOURCE names
 $$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/$$(ABSTRACT_SOURCE).odb FORCE
 	$$(call signature,$$($(1)_DIR)/$$(ABSTRACT_SOURCE).odb $$(FLOW_LIB) $$($(1)_SETUP) flow/lib/abstract.tcl,$$(OPENROAD_VERSION))
-$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.sig
+$$($(1)_DIR)/abstract/$$($(1)_DESIGN).lef: $$($(1)_DIR)/abstract.sig
 	@mkdir -p $$(@D)
 	@for corner in ss tt ff; do \
 	  echo "abstract: $(1) $$$$corner, log in $$($(1)_DIR)/logs/abstract_$$$$corner.log"; \
@@ -189,7 +190,7 @@ $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.sig
 	    || { tail -20 $$($(1)_DIR)/logs/abstract_$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
 .PHONY: abstract-$(1)
-abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
+abstract-$(1): $$($(1)_DIR)/abstract/$$($(1)_DESIGN).lef
 
 # ECO round on a stage's database with a patch script of netlist edits
 ECO_BASE ?= 3_place.odb
@@ -213,6 +214,18 @@ endef
 
 $(eval $(call level_rules,dpi_slice))
 
+# The final revision's slice is built from the patched sources, in the
+# base's outline, pins and power grid, which its floorplan reads from the
+# base's routed slice.
+dpi_slice_final_DESIGN := dpi_slice
+dpi_slice_final_SOURCES := $(BUILD)/final/design.json
+dpi_slice_final_JSON := $(BUILD)/final/designs/dpi_slice.json
+dpi_slice_final_SETUP := flow/dpi_slice_final/setup.tcl flow/dpi_slice/setup.tcl constraints/dpi_slice.func.sdc \
+  $(addprefix flow/dpi_slice/,place.tcl clock.tcl route.tcl final.tcl) $(BUILD)/dpi_slice/6_final.odb
+$(eval $(call level_rules,dpi_slice_final))
+
 -include flow/lobelia_dpi/rules.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
+include flow/final.mk

@@ -320,6 +320,34 @@ then passes the limit, and ``done`` follows from ``length`` only.
 
 Ports, outlines and pins do not change in the final revision.
 
+Depth check in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth registers are held in ``dpi_depth_limits``, with one read port for
+each engine. They are written so rarely that each register has its own clock
+gate instead of a load enable on every bit. Because the slices cannot be read,
+``dpi_regs`` keeps a copy of the sixteen limits for read back. The copy is
+written when the broadcast starts and has no reset either.
+
+An engine checks a match against its rule's limit in the stage after the
+entry register, from the registered tag and offset, and registers the record
+after the check. The byte loop is unchanged. Records leave one cycle later than
+in the base revision, while the metadata path and its latency stay as they
+were. The record queue stalls the engines once it holds more than six records,
+because each engine can still deliver five after the count that raises the
+stall flag: one in the cycle the flag is set, and those in the record
+register, the entry register, the bank read and the read being issued.
+
+The largest limit is found by reading the sixteen limits in turn, one a cycle,
+after every depth write and every core reset. The walk borrows engine 0's read
+port, and no window starts in the slice until the walk has ended, so it need
+not end before the write is acknowledged.
+
+A window is abandoned when its last entry is registered, if the offset
+register, which then holds the position of the last byte, is greater than the
+largest limit. Its updated metadata then takes the state from the slot header,
+which still holds the state that the window arrived with.
+
 Floorplan
 ---------
 

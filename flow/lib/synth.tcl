@@ -36,16 +36,16 @@ foreach lib [concat $libs $macro_libs] {
 }
 
 # read the RTL
-set slang_args [list --top $level -D SYNTHESIS --ignore-assertions --keep-hierarchy]
+set slang_args [list --top $design -D SYNTHESIS --ignore-assertions --keep-hierarchy]
 foreach dir $include_dirs { lappend slang_args -I$dir }
 foreach master $macro_masters { lappend slang_args --blackboxed-module $master }
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
-hierarchy -check -top $level
+hierarchy -check -top $design
 
 # generic synthesis, flattened
-synth -top $level -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $level -run fine: -noabc
+synth -top $design -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -run fine: -noabc
 chformal -remove
 opt -purge
 

@@ -1,0 +1,3 @@
+# dpi_slice final revision clock tree
+
+source flow/dpi_slice/clock.tcl

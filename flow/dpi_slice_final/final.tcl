@@ -1,0 +1,3 @@
+# dpi_slice final revision final database
+
+source flow/dpi_slice/final.tcl

@@ -1,0 +1,3 @@
+# dpi_slice final revision placement
+
+source flow/dpi_slice/place.tcl

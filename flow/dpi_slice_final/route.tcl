@@ -1,0 +1,3 @@
+# dpi_slice final revision routing
+
+source flow/dpi_slice/route.tcl
