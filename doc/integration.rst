@@ -1,38 +1,126 @@
 Integration notes
 =================
 
-``lobelia_dpi`` is delivered as a hardened block with its GDS, a LEF
-abstract, Liberty views at SS, TT and FF, the final netlist, SPEF and the
-SDC of each mode. This page tells you what the block expects from the chip
-around it. Ports and registers are given in *Interface of lobelia-dpi*.
+``lobelia_dpi`` is delivered as a hardened block of 572 by 286 um with its
+GDS, a LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF
+for each corner and the SDC of each mode. The block contains eight copies of
+the hardened slice ``dpi_slice``, whose own views come with it. This page
+tells you what the block expects from the chip around it and where each view
+comes from. Ports and registers are given in *Interface of lobelia-dpi*, and
+function and timing behind them in *Design specification of lobelia-dpi*.
+
+Every measured figure on this page names the run that measured it, and the
+runs are described in *Run records*. The block is not signed off yet, and the
+misses that stand are listed under `Open points`_.
+
+Revisions
+---------
+
+The block comes in two revisions with the same outline, pins and supply
+pins, so you can floorplan and route the chip on the base revision and swap
+in the final views later. They carry the same file names in the final
+revision's folder (see `Hand-off views`_).
+
+============================ ================================= =================================
+Item                         Base revision                     Final revision
+============================ ================================= =================================
+Top outline                  572 x 286 um                      572 x 286 um
+Slice outline                124.2 x 116.1 um                  124.2 x 116.1 um
+Pins and supply pins         as in the LEF                     unchanged
+Depth registers              ``DEPTH0`` to ``DEPTH15`` are     sixteen 16-bit depth registers
+                             reserved. A write is ignored      in each slice, written through
+                             and a read returns 0.             ``DEPTH0`` to ``DEPTH15``
+Matches                      every accepting entry reports     a match past its rule's depth
+                                                               limit is dropped
+Windows past the limits      scanned                           abandoned (see below)
+Figures on this page         measured                          not yet measured
+============================ ================================= =================================
+
+In the final revision, bits [7:4] of a rule tag select the depth register
+of the rule. A match whose payload offset is greater than that limit is
+dropped. A window is abandoned only if a byte that it would scan lies past
+the largest of the sixteen limits. It then returns ``done`` set, its offset
+advanced as if fully scanned, and the state it arrived with, and it reports
+only the matches of bytes within their rules' limits. Like the tables, the
+depth registers have no reset.
+
+The final revision adds about 8% of logic. The slice keeps room for it, and
+the flat utilization is expected to rise from the base revision's 50.38%
+(run ``lobelia_dpi_rebuild``) to about 51.5%. Timing, power and drop of the
+final revision have not been measured, so use the base revision's figures
+below as a guide only.
 
 Placement and supplies
 ----------------------
 
-The block is a rectangle of 572 by 286 um. The window input and
-metadata output pins are on the west edge, the match record pins on the east
-edge, the register port and ``cfg_clk`` on the north edge, and ``core_clk``,
-``core_rst_n`` and the scan pins on the south edge. Place the parser and the
+The window input and metadata output pins are on the west edge, the match
+record pins on the east edge, the register port with ``cfg_clk`` and
+``cfg_rst_n`` on the north edge, and ``core_clk``, ``core_rst_n`` and the
+scan pins on the south edge. The clock and reset of each domain sit at the
+middle of their edge. Pins on the west and east edges are on M4 and M6, and
+those on the north and south edges on M5 and M7. Place the parser and the
 metadata bridge to the west and the event logger to the east.
 
-Signal routing inside the block uses M1 to M7. M8 and M9 carry power, and the
-block is fed on its M9 straps, which are its supply pins: 1.6 um wide, in VDD
-and VSS pairs 13.608 um apart across the whole die. M8 is covered by 1.6 um
-straps at a pitch of 5.4 um, so chip-level signals cannot cross the block on
-M8. Drop your chip grid's vias onto the M9 straps along their length. The static drop inside
-the block is held to 3% of the supply, 1% in the slices and 2% at the top,
-with the bumps or straps of the chip as the sources. The budget assumes
-3.0 mW for each transition bank and 1.2 mW for each window buffer.
+Signal routing inside the block uses M1 to M7. M8 and M9 carry power. M8 is
+covered by 1.6 um straps at a pitch of 5.4 um, and the LEF blocks every layer
+up to M9 over the whole outline, so chip-level signals cannot cross the
+block. The supply pins are the M9 straps, 1.6 um wide, in VDD and VSS pairs
+at a pitch of 13.608 um across the whole core. Drop your chip grid's vias
+onto the M9 straps along their length, because the drop figures below were
+measured with the block fed over all of them.
+
+The static drop limit is 3% of the supply on each rail, of which 1% is
+given to the slices and 2% to the top level.
+
+.. table:: Power and static drop of the base revision
+
+   ================================= ============= ============= =========================
+   Figure                            VDD           VSS           Run
+   ================================= ============= ============= =========================
+   Drop in a slice                   0.93%         0.90%         ``lobelia_dpi_rebuild``
+   Drop in the top level             0.91%         1.13%         ``lobelia_dpi_rebuild``
+   Sum of the two levels             1.84%         2.04%         ``lobelia_dpi_rebuild``
+   Power of one slice                58.4 mW                     ``dpi_slice_signoff``
+   Power of the block                477.2 mW                    ``lobelia_dpi_rebuild``
+   ================================= ============= ============= =========================
+
+Power is measured on the testbench's sustained workload at 900 MHz, and the
+block's figure counts each slice at the power of the slice's own run. The
+top-level drop peaks at a clock buffer in the spine (7.9 mV on VSS), and
+every slice sees 6.4 mV on VDD and 4.8 mV on VSS.
 
 Clocks and port timing
 ----------------------
 
 ``core_clk`` runs at 900 MHz in function and 100 MHz in scan shift.
-``cfg_clk`` runs at 250 MHz, or 100 MHz in shift, and is asynchronous to
-``core_clk``. The block's insertion delay from its ``core_clk`` port to its
-flops is up to 595 ps. The parser and the metadata bridge must be balanced to
-the same insertion, because every port budget below counts from the mean
-clock arrival at the block's registers.
+``cfg_clk`` runs at 250 MHz in function and is asynchronous to ``core_clk``.
+In shift both clocks run at 100 MHz in phase. The clock trees inside the
+block are built, so you time the block with propagated clocks and the
+insertion below.
+
+.. table:: Clock insertion of the base revision, from the clock pin
+
+   ======================================= ================= ================= =========================
+   Sinks                                   SS                FF                Run
+   ======================================= ================= ================= =========================
+   The eight slice clock pins              180.6 to 183.4 ps 124.0 to 125.6 ps ``lobelia_dpi_rebuild``
+   Slice flops                             about 346.8 ps    about 221.1 ps    ``lobelia_dpi_rebuild``
+   Top-level ``core_clk`` registers        335.6 to 361.2 ps 216.8 to 234.3 ps ``lobelia_dpi_rebuild``
+   ``cfg_clk`` registers                   378.2 to 402.0 ps 222.4 to 245.5 ps ``lobelia_dpi_rebuild``
+   Every ``core_clk`` sink, timed flat     335.6 to 404.4 ps                   ``lobelia_dpi_rebuild``
+   ======================================= ================= ================= =========================
+
+The limits are 595 ps of insertion and 100 ps of skew over the block. The
+flat figure, with 68.8 ps of spread, comes from the flat timing of both
+levels in that run. The Liberty views carry the insertion of each clock pin
+as its clock tree path arcs.
+
+Every port budget counts from the clock edge at one reference register of
+the top level, the one whose arrival is nearest the mean over the top
+level's own registers. The hand-off SDC names that register with
+``-reference_pin``. Balance the clocks of the parser, the metadata bridge,
+the event logger and the register master to the arrival at the block's
+registers, or take the difference out of the budgets.
 
 ============================================ ========== ====================
 Interface                                    Budget     Reference
@@ -47,15 +135,30 @@ Every port in scan shift                     2,000 ps   its clock
 An input budget is the latest arrival after the clock edge, and an output
 budget the time that the block leaves for the logic outside. Minimum delays
 are 0. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and loads as 5 fF.
+The reset pins have no budget, because each reset is synchronized inside the
+block. In function, ``scan_en`` and ``scan_mode`` are held at 0 and the scan
+data pins are static.
+
+With these budgets the base revision has +75.1 ps of setup at SS, and
++31.2 ps (SS) and +8.6 ps (FF) of hold in function (run
+``lobelia_dpi_rebuild``). In shift its hold is +3.3 ps at SS and +4.9 ps at
+FF, so the scan inputs must not change before the clock edge at the
+reference register. The flat timing of both levels in the same run gives
++36.8 ps of setup at SS and +8.2 ps of hold at FF.
 
 Resets
 ------
 
-Each reset is active low, asynchronous at its pin and synchronized inside the
-block. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and
-``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, with the clocks running.
-Tables and the class map keep their contents through a core reset, so you
-need not load them again after one.
+Each reset is active low, asserted asynchronously at its pin and released
+through a synchronizer inside the block. Hold ``core_rst_n`` low for at
+least 16 ``core_clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk``
+cycles, with the clocks running. The two resets may be asserted together or
+in either order. The ports fall quiet by the fourth rising edge of
+``core_clk``, or the third of ``cfg_clk``, after the reset pin falls.
+
+Tables, the class map and (in the final revision) the depth registers keep
+their contents through either reset, so you need not load them again after
+one.
 
 Bring-up
 --------
@@ -67,19 +170,117 @@ After both resets, load the tables with scanning disabled:
 2. For each transition bank word, write ``TABLE_LO`` and ``TABLE_HI``, then
    ``TABLE_WRITE`` with the bank and word address. Words that no reachable
    state uses may be left unwritten.
-3. Read ``STATUS`` and check that ``table_error`` is 0.
-4. Set ``CTRL.enable``.
+3. In the final revision, write the sixteen limits into ``DEPTH0`` to
+   ``DEPTH15``. They have no reset either.
+4. Read ``STATUS`` and check that ``table_error`` is 0.
+5. Set ``CTRL.enable``.
 
-To change the tables later, clear ``CTRL.enable``, wait for
-``STATUS.drained``, write the tables, and set ``CTRL.enable`` again. A write
-at another time is refused and sets ``table_error``.
+To change the tables or limits later, clear ``CTRL.enable``, wait for
+``STATUS.drained``, write them, and set ``CTRL.enable`` again. A write at
+another time is refused and sets ``table_error``.
 
 Scan
 ----
 
 The block has 19 scan chains, each with its own pin pair on the south edge.
-Chains 0 to 15 are the slices' chains, 16 and 17 the top level's
-``core_clk`` flops, and 18 its ``cfg_clk`` flops. Set ``scan_mode`` to 1 for
-test, which passes the reset pins straight through the synchronizers, and
-``scan_en`` to 1 to shift. In function both are 0. The scan flops have an
-inverting output, so chains invert.
+
+================= ============ =====================================================
+Chains            Clock        Flops
+================= ============ =====================================================
+0 to 15           ``core_clk`` chain ``2*s + c`` is chain ``c`` of slice ``s``
+16 and 17         ``core_clk`` top-level core registers
+18                ``cfg_clk``  top-level register front end
+================= ============ =====================================================
+
+The chains hold 32,614 flops in all, which the scan shift simulation of run
+``lobelia_dpi_rebuild`` shifted through on the final netlists. Each chain
+holds flops of one clock domain, so no lockup latch is needed. Set
+``scan_mode`` to 1 for test, which passes the reset pins straight through
+the synchronizers, and ``scan_en`` to 1 to shift. In function both are 0.
+The chains invert, so take the expected pattern from the hand-off netlists.
+
+Hand-off views
+--------------
+
+The views are generated from the final databases of both levels and are
+never committed. You build them with::
+
+   make handoff THREADS=3                  # base revision, and final once built
+   make handoff-base                       # base revision only
+   make handoff-final                      # final revision only
+   make handoff BUILD=/path/to/build       # from another build folder
+
+The targets start no flow stage. They read each level's ``6_final.odb`` and
+``6_final.gds``, and for the top also the slice abstract that the top was
+built on. A missing file fails the target, and so does any failing session.
+``make handoff`` builds the final revision as soon as one of its databases
+exists, and from then on fails until both are complete. A view is written
+again when the content of any of its inputs changes.
+
+============================ ========================================== ==================================
+Revision                     Databases                                  Slice views for the top
+============================ ========================================== ==================================
+base                         ``BUILD/dpi_slice``, ``BUILD/lobelia_dpi`` ``BUILD/dpi_slice/abstract``
+final                        ``BUILD/dpi_slice_final``,                 ``BUILD/dpi_slice_final/abstract``
+                             ``BUILD/lobelia_dpi_final``
+============================ ========================================== ==================================
+
+The views are written to one folder for each revision and level::
+
+   BUILD/handoff/
+     base/
+       dpi_slice/        views of the slice
+       lobelia_dpi/      views of the block
+       logs/             one log for each session
+     final/              the same for the final revision
+
+Each level's folder holds these files, with ``LEVEL`` the level's name,
+``CORNER`` one of SS, TT and FF, and ``MODE`` one of func and shift. A
+``MANIFEST.txt`` lists each file with its size and source database.
+
+======================= ==================================================================
+File                    Contents
+======================= ==================================================================
+``LEVEL.gds``           Layout, a copy of the final GDS. The top's holds the slice layout.
+                        The SRAM macros of the kit have no layout and stay empty cells.
+``LEVEL.lef``           Abstract with the pins and supply pins, every used layer blocked
+                        over the outline.
+``LEVEL.v``             Netlist of the final database, without fill, tap and decap cells.
+``LEVEL_CORNER.lib``    Timing model of the corner.
+``LEVEL_CORNER.spef``   Extracted wires of the corner.
+``LEVEL.MODE.sdc``      Constraints of the mode, as sign-off reads them.
+======================= ==================================================================
+
+Each corner's Liberty view is written in an OpenROAD session of its own
+with only that corner's libraries loaded, because with several corners
+loaded the fast view gets the slow delays and hides hold misses. It is
+timed on the SPEF that the same session extracts and writes. Port drivers
+are left out, since ``write_timing_model`` would count a driver's delay into
+every arc. The kit has one set of extraction rules, so the three SPEF files
+hold the same wires.
+
+The SDC files are not copies of the project's constraints. Those source a
+script of the sign-off tool and find their reference registers in the
+database when they are read, so they only work inside the flow. The
+hand-off reads each mode with the clock tree built and the hand-off SPEF
+loaded at SS, TT and FF, and writes it out with ``write_sdc``. The written
+file holds the reference registers and plain values. ``func`` is written
+with ``scan_en`` held at 0, as sign-off times it.
+
+The top's netlist instantiates ``dpi_slice`` eight times as a black box, and
+the slice's netlist holds the SRAM macros as black boxes. For gate-level
+simulation or flat timing, read the slice's netlist with the top's, and read
+the slice's SPEF once for each copy (``read_spef -path u_slice_N``) after the
+top's. For chip-level timing with the block as a macro, the top's Liberty
+views are enough.
+
+Open points
+-----------
+
+The base revision has these misses, from run ``lobelia_dpi_rebuild``:
+
+* Clock slew. Seven ``cfg_clk`` register pins of the register port see
+  76.3 ps at TT, against sign-off's 60 ps.
+* DRC of the top was judged on 337 of the 1,682 windows of 10 um that
+  sign-off drew. The other windows were not checked.
+* Shift hold keeps only +3.3 ps at SS.
