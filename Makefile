@@ -91,7 +91,7 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sig
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/gds.py
 	@echo "gds: $(1), log in $$(@D)/logs/6_gds.log"
 	$$(PYTHON_EXE) flow/lib/gds.py --def $$($(1)_DIR)/6_final.def --views $$($(1)_DIR)/6_final.views \
-	  --top $(1) --allow-empty 'fake.*' --out $$@.tmp > $$(@D)/logs/6_gds.log 2>&1 \
+	  --top $$($(1)_DESIGN) --allow-empty 'fake.*' --out $$@.tmp > $$(@D)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/6_gds.log; rm -f $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 	@tail -2 $$(@D)/logs/6_gds.log
