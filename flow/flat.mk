@@ -22,3 +22,17 @@ flat-timing-views:
 # The script must fail on a missing slice SPEF and on an unlinked slice copy.
 flat-timing-fails:
 	$(FLAT_ENV) scripts/flat_timing.sh fails
+
+# final revision, from its own sign-off run folders
+FLAT_FINAL_ENV = BUILD=$(BUILD) FLAT_DIR=$(BUILD)/flat_final FLAT_JOBS=$(FLAT_JOBS) \
+  FLAT_TOP_NETLIST=$(BUILD)/signoff/lobelia_dpi_final/layout/final.v \
+  FLAT_TOP_SPEF=$(BUILD)/signoff/lobelia_dpi_final/parasitics/{corner}.spef \
+  FLAT_SLICE_NETLIST=$(BUILD)/signoff/dpi_slice_final/layout/final.v \
+  FLAT_SLICE_SPEF=$(BUILD)/signoff/dpi_slice_final/parasitics/{corner}.spef
+
+.PHONY: flat-timing-final flat-timing-fails-final
+flat-timing-final:
+	$(FLAT_FINAL_ENV) scripts/flat_timing.sh run
+
+flat-timing-fails-final:
+	$(FLAT_FINAL_ENV) scripts/flat_timing.sh fails

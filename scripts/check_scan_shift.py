@@ -320,11 +320,11 @@ def write_cell_models(out_dir, timeout):
     return models
 
 
-def write_extra_models(modules, cells, out_dir):
+def write_extra_models(modules, cells, models, out_dir):
     """Clock gate models, which read_liberty leaves out, and empty physical cells."""
     defined = set(re.findall(r"^module\s+(\w+)", cells.read_text(), re.M))
     defined |= set(modules)
-    for model in Path("models").glob("*.sv"):
+    for model in models:
         defined |= set(re.findall(r"^module\s+(\w+)", model.read_text(), re.M))
     used = defaultdict(set)
     for module in modules.values():
@@ -364,6 +364,7 @@ def main():
     parser.add_argument("--slice-netlist", help="use this netlist instead of one written from the slice database")
     parser.add_argument("--top-netlist", help="use this netlist instead of one written from the top database")
     parser.add_argument("--whole", action="store_true", help="simulate every cell, not only the shift cone")
+    parser.add_argument("--source", default=".", help="revision sources that hold models/ and tests/checks/")
     parser.add_argument("--out-dir", default="build/checks/scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
@@ -375,6 +376,16 @@ def main():
         for tool in ("openroad", "yosys", "verilator", "tclsh"):
             if subprocess.run(["which", tool], capture_output=True).returncode != 0:
                 raise CheckFailed(f"{tool} is not installed")
+
+        # memory models and bench of the revision
+        source = Path(arguments.source)
+        models = sorted((source / "models").glob("*.sv"))
+        bench = (source / "tests/checks/scan_shift_bench.sv").resolve()
+        if not models:
+            raise CheckFailed(f"no memory models in {source / 'models'}")
+        if not bench.exists():
+            raise CheckFailed(f"no bench {bench}")
+        say(f"bench {bench}, {len(models)} memory models from {source / 'models'}")
 
         # netlists of both levels
         netlists = {}
@@ -393,7 +404,7 @@ def main():
         say("writing cell models from the kit's TT Liberty files")
         cells = write_cell_models(out_dir, arguments.timeout)
         outputs = output_pins(cells.read_text())
-        for model in Path("models").glob("*.sv"):
+        for model in models:
             outputs.update(output_pins(model.read_text()))
 
         modules = {}
@@ -442,11 +453,10 @@ def main():
                 simulated[level] = out_dir / f"{level}_shift.v"
                 write_pruned(module, kept[level], simulated[level])
                 say(f"{level}: {len(kept[level])} of {len(module.instances)} instances in the shift cone")
-        extra = write_extra_models(modules, cells, out_dir)
+        extra = write_extra_models(modules, cells, models, out_dir)
         say("building the simulation with Verilator")
         build = out_dir / "obj"
-        bench = Path("tests/checks/scan_shift_bench.sv").resolve()
-        sources = [str(bench), str(cells), str(extra), *[str(path.resolve()) for path in sorted(Path("models").glob("*.sv"))],
+        sources = [str(bench), str(cells), str(extra), *[str(path.resolve()) for path in models],
                    str(Path(simulated[SLICE]).resolve()), str(Path(simulated[TOP]).resolve())]
         # Verilator's DFG pass alone takes several minutes on these netlists
         # and gains nothing for a shift run, so it is switched off.

@@ -5,6 +5,7 @@ set -u -o pipefail
 
 check_dir=${CHECK_DIR:-build/checks}
 threads=${CHECK_THREADS:-4}
+source=${CHECK_SOURCE:-.}
 rtl=${CHECK_RTL:-rtl}
 slice_db=${CHECK_SLICE_DB:-build/dpi_slice/6_final.odb}
 top_db=${CHECK_TOP_DB:-build/lobelia_dpi/6_final.odb}
@@ -59,7 +60,7 @@ sed -i "/match_valid_q <= 1'b0;/d" "$work/rtl_no_reset/dpi_match_arb.sv"
 if [ "${before:-0}" -eq 1 ]; then
   echo "selftest: removed the reset of match_valid_q in a copy of dpi_match_arb.sv"
   expect_failure xsim "xsim: FAIL, a control output was unknown" \
-    scripts/check_xsim.sh "$work/rtl_no_reset" "$work/xsim"
+    scripts/check_xsim.sh "$work/rtl_no_reset" "$work/xsim" "$source"
 else
   echo "selftest: xsim MISSED, the reset of match_valid_q was not found"
   missed+=(xsim)
@@ -103,12 +104,12 @@ expect_failure ir_sum_missing "check_ir_sum: FAIL, cannot read" \
 # open, which only the simulation shows
 if damage scan "$slice_db" "$work/slice_scan.odb"; then
   expect_failure scan_shift_cut "BROKEN" \
-    scripts/check_scan_shift.py --slice-db "$work/slice_scan.odb" --top-db "$top_db" \
+    scripts/check_scan_shift.py --slice-db "$work/slice_scan.odb" --top-db "$top_db" --source "$source" \
     --threads "$threads" --out-dir "$work/scan_cut"
 fi
 if damage scan_enable "$slice_db" "$work/slice_scan_enable.odb"; then
   expect_failure scan_shift_enable "bits differ" \
-    scripts/check_scan_shift.py --slice-db "$work/slice_scan_enable.odb" --top-db "$top_db" \
+    scripts/check_scan_shift.py --slice-db "$work/slice_scan_enable.odb" --top-db "$top_db" --source "$source" \
     --threads "$threads" --out-dir "$work/scan_enable"
 fi
 

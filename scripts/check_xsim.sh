@@ -5,7 +5,9 @@ set -u -o pipefail
 
 rtl_dir=${1:-rtl}
 out_dir=${2:-build/checks/xsim}
-bench=tests/checks/reset_unknown_bench.sv
+source_dir=${3:-.}
+design=$source_dir/design.json
+bench=$source_dir/tests/checks/reset_unknown_bench.sv
 cell_model=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 fail() {
@@ -19,21 +21,24 @@ for tool in iverilog vvp python3; do
 done
 [ -f "$cell_model" ] || fail "no kit cell model at $cell_model"
 [ -f "$bench" ] || fail "no bench at $bench"
-files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
 sources=()
 for file in $files; do
   path=$rtl_dir/${file#rtl/}
   [ -f "$path" ] || fail "missing source $path"
   sources+=("$path")
 done
+models=("$source_dir"/models/*.sv)
+[ -f "${models[0]}" ] || fail "no memory models in $source_dir/models"
 mkdir -p "$out_dir"
-echo "check_xsim: ${#sources[@]} RTL files from $rtl_dir, memory models, ICGx1_ASAP7_75t_R from the kit"
+echo "check_xsim: ${#sources[@]} RTL files from $rtl_dir as $design lists them, memory models from $source_dir/models, ICGx1_ASAP7_75t_R from the kit"
+echo "check_xsim: bench $bench"
 
 # Compile with the kit's model of the clock gate. Icarus gives only "sorry"
 # messages for its specify block and makes its delayed signals plain copies.
 if ! iverilog -g2012 -o "$out_dir/bench.vvp" -s reset_unknown_bench \
-    "${sources[@]}" models/*.sv "$cell_model" "$bench" > "$out_dir/compile.log" 2>&1; then
+    "${sources[@]}" "${models[@]}" "$cell_model" "$bench" > "$out_dir/compile.log" 2>&1; then
   grep -v 'sorry:' "$out_dir/compile.log" | head -20
   fail "Icarus could not compile the RTL, see $out_dir/compile.log"
 fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of every level
+# Full build and sign-off of both revisions
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,6 +9,14 @@ LOG_DIR=build/logs
 STEPS=$LOG_DIR/signoff_steps.txt
 mkdir -p "$LOG_DIR"
 : > "$STEPS"
+
+# With RELEASE=1 every signoff run applies the release bars, under which
+# an open item fails.
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+  echo "signoff: every signoff run with --release"
+fi
 
 # Run one step, print its output under its name and note its result and
 # wall time. Steps of one line run in order, and lines run side by side.
@@ -29,96 +37,162 @@ step() {
   fi
 }
 
+not_run() {
+  echo "=== $1: not run, $2"
+  return 1
+}
+
 # verdict of a full signoff run: PASS or OPEN is accepted
 signoff_full() {
   local config=$1
   local jobs=$2
   local name
   name=$(basename "$config" .toml)
-  signoff run "$config" -j "$jobs" > "$LOG_DIR/signoff_$name.log" 2>&1
+  signoff run "$config" -j "$jobs" "${release[@]}" > "$LOG_DIR/signoff_$name.log" 2>&1
   grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' "$LOG_DIR/signoff_$name.log"
   grep -qE '^SIGNOFF (PASS|OPEN)' "$LOG_DIR/signoff_$name.log"
 }
 
-# each flow stage of a level, so that every stage's wall time is recorded
-level_stages() {
+# flow stages of a level in order, so that every stage's wall time is recorded
+BACK_END="floorplan place-global place cts route-global route final gds"
+stages() {
   local level=$1
   local stage
-  for stage in synth floorplan place-global place cts route-global route final gds; do
+  shift
+  for stage in "$@"; do
     step "$level-$stage" make "$stage-$level" THREADS="$THREADS" || return 1
   done
 }
 
-# The slice's result is left in a file, for the steps that wait on it.
-SLICE_DONE=$LOG_DIR/slice_chain.status
-rm -f "$SLICE_DONE"
-slice_chain() {
-  if level_stages dpi_slice && step dpi_slice-abstract make abstract-dpi_slice THREADS="$THREADS"; then
-    echo pass > "$SLICE_DONE"
+# Each chain of steps leaves its result in a file, for the steps that wait
+# on it.
+CHAINS="base_slice base_top base_slice_signoff final_slice"
+for chain in $CHAINS; do rm -f "$LOG_DIR/$chain.status"; done
+
+record() {
+  local chain=$1
+  shift
+  if "$@"; then
+    echo pass > "$LOG_DIR/$chain.status"
   else
-    echo fail > "$SLICE_DONE"
+    echo fail > "$LOG_DIR/$chain.status"
     return 1
   fi
 }
 
-slice_passed() {
-  while [ ! -s "$SLICE_DONE" ]; do sleep 20; done
-  [ "$(cat "$SLICE_DONE")" = pass ]
+passed() {
+  local file=$LOG_DIR/$1.status
+  while [ ! -s "$file" ]; do sleep 20; done
+  [ "$(cat "$file")" = pass ]
+}
+
+# project checks that read the final databases only, for a target suffix
+database_checks() {
+  local suffix=$1
+  local check
+  for check in check-slvt check-utilization check-channels check-clock-tree check-scan-shift; do
+    step "$check$suffix" make "$check$suffix"
+  done
+}
+
+# checks that read the sign-off runs' reports and parasitics
+signoff_checks() {
+  local suffix=$1
+  step "check-ir-sum$suffix" make "check-ir-sum$suffix"
+  step "flat-timing$suffix" make "flat-timing$suffix"
+  step "check-selftest$suffix" make "check-selftest$suffix"
+  step "flat-timing-fails$suffix" make "flat-timing-fails$suffix"
+}
+
+# base slice
+base_slice() {
+  stages dpi_slice synth $BACK_END && step dpi_slice-abstract make abstract-dpi_slice THREADS="$THREADS"
 }
 
 # The top's netlist needs no slice views, so it is synthesized beside the
 # slice. Its back end waits for the slice's abstract.
-top_chain() {
-  local stage
+base_top() {
   step lobelia_dpi-synth make synth-lobelia_dpi THREADS="$THREADS" || return 1
-  slice_passed || return 1
-  for stage in floorplan place-global place cts route-global route final gds; do
-    step "lobelia_dpi-$stage" make "$stage-lobelia_dpi" THREADS="$THREADS" || return 1
-  done
+  passed base_slice || not_run "lobelia_dpi back end" "the base slice did not pass" || return 1
+  stages lobelia_dpi $BACK_END
 }
 
-# project checks that read the final databases only
-database_checks() {
-  local check
-  for check in check-slvt check-utilization check-channels check-clock-tree check-scan-shift; do
-    step "$check" make "$check"
-  done
+base_slice_signoff() {
+  passed base_slice || not_run dpi_slice-signoff "the base slice did not pass" || return 1
+  step dpi_slice-signoff signoff_full signoff/dpi_slice.toml "$SIGNOFF_JOBS"
 }
 
-# slice and top netlist side by side, with the RTL's own simulation
-slice_chain &
-slice_pid=$!
+# The final slice is laid out in the base slice's outline, rows, pins and
+# grid, which its floorplan reads from the base slice's routed database.
+final_slice() {
+  local netlist=$1
+  [ "$netlist" -eq 0 ] || not_run "dpi_slice_final back end" "its synthesis failed" || return 1
+  passed base_slice || not_run "dpi_slice_final back end" "the base slice did not pass" || return 1
+  stages dpi_slice_final $BACK_END && step dpi_slice_final-abstract make abstract-dpi_slice_final THREADS="$THREADS"
+}
+
+# Final revision, one step at a time beside the base. Its slice runs beside
+# the base top's back end, and both slices are signed off before the final
+# top's back end starts, so that at most two flows run at once.
+final_revision() {
+  local slice_netlist top_netlist
+  step final-src make final-src
+  step check-xsim-final make check-xsim-final
+  step dpi_slice_final-synth make synth-dpi_slice_final THREADS="$THREADS"
+  slice_netlist=$?
+  step lobelia_dpi_final-synth make synth-lobelia_dpi_final THREADS="$THREADS"
+  top_netlist=$?
+
+  # base slice sign-off, then the final slice and its sign-off
+  record base_slice_signoff base_slice_signoff
+  record final_slice final_slice $slice_netlist
+  if passed final_slice; then
+    step dpi_slice_final-signoff signoff_full signoff/dpi_slice_final.toml "$SIGNOFF_JOBS"
+  else
+    not_run dpi_slice_final-signoff "the final slice did not pass"
+  fi
+
+  # final top, after its slice's abstract and GDS
+  local rest="lobelia_dpi_final back end, sign-off and checks"
+  [ "$top_netlist" -eq 0 ] || not_run "$rest" "its synthesis failed" || return 1
+  passed final_slice || not_run "$rest" "the final slice did not pass" || return 1
+  stages lobelia_dpi_final $BACK_END \
+    || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
+
+  # The final top's sign-off starts from the base top's routed database.
+  if passed base_top; then
+    step lobelia_dpi_final-signoff signoff_full signoff/lobelia_dpi_final.toml "$THREADS"
+  else
+    not_run lobelia_dpi_final-signoff "the base top did not pass"
+  fi
+  database_checks -final
+  signoff_checks -final
+}
+
+# start both revisions, with the base RTL's own simulation
 step check-xsim make check-xsim &
-xsim_pid=$!
-top_chain &
-top_pid=$!
+record base_slice base_slice &
+record base_top base_top &
+final_revision &
 
-# slice sign-off beside the top's back end
-{ slice_passed && step dpi_slice-signoff signoff_full signoff/dpi_slice.toml "$SIGNOFF_JOBS"; } &
-slice_signoff_pid=$!
-wait "$top_pid"
-top_status=$?
-
-# top sign-off beside the checks on the databases
-if [ $top_status -eq 0 ]; then
-  step lobelia_dpi-signoff signoff_full signoff/lobelia_dpi.toml "$THREADS" &
-  top_signoff_pid=$!
-  database_checks
-  wait "$top_signoff_pid"
+# base top sign-off, then the checks on its databases
+if passed base_top; then
+  step lobelia_dpi-signoff signoff_full signoff/lobelia_dpi.toml "$THREADS"
+  database_checks ""
+else
+  not_run "lobelia_dpi-signoff and the database checks" "the base top did not pass"
 fi
-wait "$slice_pid" "$slice_signoff_pid" "$xsim_pid"
 
-# checks that read the sign-off runs' reports and parasitics
-step check-ir-sum make check-ir-sum
-step flat-timing make flat-timing
-step check-selftest make check-selftest
-step flat-timing-fails make flat-timing-fails
+# base checks of both sign-off runs, once the slice's has ended
+passed base_slice_signoff
+signoff_checks ""
+wait
 
 echo
 echo "steps and wall times (s):"
 cat "$STEPS"
 passed=$(grep -c ' pass ' "$STEPS")
 failed=$(grep -c ' FAIL ' "$STEPS")
-expected=31
+expected=63
 echo "signoff: $passed passed, $failed failed, $expected steps expected"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -128,11 +128,22 @@ of its inputs changes:
     make place-lobelia_dpi          # the top, with the slice as a hardened block
     make check-floorplan-dpi_slice  # floorplan and scan targets of the placed slice
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs
-`signoff run` on the slice and then the top, and runs the project's own
-checks: the four-state simulation, SLVT share, flat utilization, channel
-widths, flat clock insertion and skew, the sum of IR drop, the scan shift
-simulation, flat timing, and the self-tests that show each of them failing on
-a bad input. It takes hours and runs outside CI.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, runs
+`signoff run` on the slice and then the top of each, and runs the project's
+own checks on each: the four-state simulation, SLVT share, flat utilization,
+channel widths, flat clock insertion and skew, the sum of IR drop, the scan
+shift simulation, flat timing, and the self-tests that show each of them
+failing on a bad input. The final revision's slice is laid out in the base
+slice's outline, so its floorplan waits for the base slice. With
+`make signoff RELEASE=1` every `signoff run` applies the release bars. The
+whole command takes hours and runs outside CI.
+
+The checks also run on their own. `make checks` runs them on the base
+revision, and `make checks-final` on the final revision's sources, databases
+and sign-off reports, writing into `build/checks_final`.
+`make check-selftest-final`, `make flat-timing-final` and
+`make flat-timing-fails-final` are the final revision's self-test and flat
+timing. Like the base checks, they start no flow stage, and a missing input
+fails them.
 
 Results are written under `build/`, which you can point at any folder.
