@@ -55,14 +55,18 @@ $(FINAL_DIR)/src.sig: FORCE
 	$(call signature,$(FINAL_INPUTS) $(FINAL_PATCHES) flow/final.mk,$(FINAL_PATCHES))
 $(FINAL_DIR)/design.json: $(FINAL_DIR)/src.sig
 	@echo "final-src: copying the sources to $(FINAL_SRC)"
-	@rm -rf $(FINAL_SRC) $(FINAL_DIR)/designs
-	@mkdir -p $(FINAL_SRC)
-	@cp -r $(FINAL_COPY) $(FINAL_SRC)/
+	@rm -rf $(FINAL_SRC).new $(FINAL_SRC).old
+	@mkdir -p $(FINAL_SRC).new
+	@cp -r $(FINAL_COPY) $(FINAL_SRC).new/
 	@for patch in $(FINAL_PATCHES); do \
 	  echo "final-src: applying $$patch"; \
-	  patch -p1 -d $(FINAL_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	  patch -p1 -d $(FINAL_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
 	    || { echo "final-src: $$patch does not apply"; exit 1; }; \
 	done
+	@# swap the copy in at once, since runs may be reading the old one
+	@if [ -d $(FINAL_SRC) ]; then mv $(FINAL_SRC) $(FINAL_SRC).old; fi
+	@mv $(FINAL_SRC).new $(FINAL_SRC)
+	@rm -rf $(FINAL_SRC).old
 	@python3 -c "$$final_json" $(FINAL_SRC) $(FINAL_DIR)
 
 .PHONY: final-src
