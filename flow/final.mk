@@ -40,6 +40,8 @@ for name in ["design.json"] + sorted(glob.glob("designs/*.json", root_dir=source
     if "bench" in design:
         for key in ("files", "inc", "data"):
             moved_list(design["bench"], key)
+        cases = moved("tests/cases")
+        design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"].get("plusargs", [])]
     for macro in design.get("macros", []):
         moved_list(macro, "model")
     target = os.path.join(out, name)

@@ -137,6 +137,7 @@ module lobelia_dpi_tb;
 
   // scoreboard
   string test;
+  string case_dir;
   int seed;
   int errors = 0;
   longint cycle = 0;
@@ -181,7 +182,7 @@ module lobelia_dpi_tb;
   // Load a test's beats, metadata and records
   task automatic load_case(input string name);
     string prefix;
-    prefix = {"tests/cases/", name};
+    prefix = {case_dir, "/", name};
     $readmemh({prefix, "_beats.hex"}, beats);
     $readmemh({prefix, "_meta.hex"}, metas);
     $readmemh({prefix, "_records.hex"}, records);
@@ -419,7 +420,7 @@ module lobelia_dpi_tb;
   // Replay a file of register writes
   task automatic load_writes(input string name);
     int count;
-    $readmemh({"tests/cases/", name, ".hex"}, writes);
+    $readmemh({case_dir, "/", name, ".hex"}, writes);
     count = int'(writes[0]);
     if (count == 0 || count > MAX_WRITES)
       fail($sformatf("register file %s holds %0d writes", name, count));
@@ -1115,7 +1116,7 @@ module lobelia_dpi_tb;
     // a core reset right after an acknowledged table write, and one during a class-map write
     reg_write(CTRL, 32'h0);
     expect_register(STATUS, 32'h1, 32'h1, "drained before the table update");
-    $readmemh("tests/cases/tables_update.hex", writes);
+    $readmemh({case_dir, "/tables_update.hex"}, writes);
     for (int i = 1; i < int'(writes[0]); i++)
       reg_write(writes[i][47:32], writes[i][31:0]);
     core_reset(CORE_RESET_CYCLES);
@@ -1132,7 +1133,7 @@ module lobelia_dpi_tb;
     wait_idle(4000, "traffic with the tables written across core resets");
 
     // a core reset in each cycle of a class-map write, each checked by one window
-    $readmemh("tests/cases/tables_sweep.hex", writes);
+    $readmemh({case_dir, "/tables_sweep.hex"}, writes);
     for (int step = 0; step < int'(writes[0]); step++) begin
       logic [31:0] data;
       bit late;
@@ -1420,7 +1421,7 @@ module lobelia_dpi_tb;
     expect_register(STATUS, 32'hFFFFFFFF, 32'h1, "STATUS disabled and drained");
 
     // G: dropped table writes, each checked by a window through the word
-    $readmemh("tests/cases/tables_dropped.hex", writes);
+    $readmemh({case_dir, "/tables_dropped.hex"}, writes);
     for (int step = 0; step < 3; step++) begin
       dropped_table_write(6 + 4 * step);
       enable_scanning();
@@ -1537,6 +1538,11 @@ module lobelia_dpi_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // Case files are read from tests/cases unless +cases names another
+    // folder, such as a patched copy of the sources.
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
     void'($urandom(seed));
     $display("[tb] test %s, seed %0d", test, seed);
 
