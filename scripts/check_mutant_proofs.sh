@@ -1,0 +1,141 @@
+#!/usr/bin/env bash
+# Equivalence proofs of the mutant survivors
+set -uo pipefail
+cd "$(dirname "$0")/.."
+repo=$(pwd)
+
+selftest=0
+if [ "${1:-}" = "--selftest" ]; then
+  selftest=1
+  shift
+fi
+work=${1:-${MUTANT_PROOFS_DIR:-build/mutant_proofs}}
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+eq_dir=$repo/verification/equivalence
+timeout_s=${MUTANT_PROOF_TIMEOUT:-1800}
+
+export EQ_DIR=$eq_dir REPO_DIR=$repo
+export TMPDIR=${TMPDIR:-/tmp}
+
+status=0
+
+# copy NAME SUBDIR [FILE OLD NEW]: golden or mutated RTL for one proof
+copy() {
+  local name=$1 sub=$2
+  shift 2
+  "$eq_dir/mutate.py" "$repo/rtl" "$work/$name/$sub" "$@" || {
+    echo "FAILED $name: cannot apply the mutation to $sub"
+    status=1
+    return 1
+  }
+}
+
+# prove NAME SBY: run one proof and print its result line
+prove() {
+  local name=$1 sby=$2 start end result log engines
+  start=$(date +%s)
+  log=$work/$name/sby.log
+  PROOF_DIR=$work/$name timeout "$timeout_s" sby -f -d "$work/$name/run" "$eq_dir/$sby" > "$log" 2>&1
+  local rc=$?
+  end=$(date +%s)
+  engines=$(sed -n '/^\[engines\]/{n;p;}' "$eq_dir/$sby")
+  if grep -q 'DONE (PASS' "$log"; then
+    result=PROVED
+  elif grep -q 'DONE (FAIL' "$log"; then
+    result=FAILED
+  else
+    result=UNDECIDED
+  fi
+  if [ $selftest -eq 1 ]; then
+    if [ "$result" = FAILED ]; then
+      echo "SELFTEST ok      $name: $sby fails on the bad input ($engines, $((end - start)) s)"
+    else
+      echo "SELFTEST BROKEN  $name: $sby gives $result on the bad input ($engines, $((end - start)) s, rc $rc)"
+      status=1
+    fi
+  else
+    echo "$result $name: $sby ($engines, $((end - start)) s, log $log)"
+    [ "$result" = PROVED ] || status=1
+  fi
+}
+
+
+q="'"
+
+# survivors 1 and 5: the engine's clock gate, and the store's grant that the engine miter assumes
+if [ $selftest -eq 0 ]; then
+  copy store_grant gold
+else
+  copy store_grant gold dpi_window_store.sv \
+    'read_request[engine] && !start_held[engine]' '!start_held[engine]'
+fi
+prove store_grant store_grant.sby
+
+copy m1_gate_enable gold
+if [ $selftest -eq 0 ]; then
+  copy m1_gate_enable gate dpi_clock_gate.sv '.ENA  (enable),' ".ENA  (1${q}b1),"
+else
+  # a gate that does not open for a window offered to an idle engine
+  copy m1_gate_enable gate dpi_engine.sv 'assign gate_enable = rst | busy | start_valid | bank_write;' \
+    'assign gate_enable = rst | busy | bank_write;'
+fi
+prove m1_gate_enable m1_gate_enable.sby
+
+copy m5_scan_enable gold
+if [ $selftest -eq 0 ]; then
+  copy m5_scan_enable gate dpi_clock_gate.sv '.SE   (scan_en),' '.SE   (!scan_en),'
+else
+  # the same mutant on a gate whose enable misses a window offered
+  copy m5_scan_enable gate dpi_clock_gate.sv '.SE   (scan_en),' '.SE   (!scan_en),' &&
+    "$eq_dir/mutate.py" "$work/m5_scan_enable/gate" "$work/m5_scan_enable/gate.2" dpi_engine.sv \
+      'assign gate_enable = rst | busy | start_valid | bank_write;' 'assign gate_enable = rst | busy | bank_write;' &&
+    rm -rf "$work/m5_scan_enable/gate" && mv "$work/m5_scan_enable/gate.2" "$work/m5_scan_enable/gate"
+fi
+prove m5_scan_enable m5_scan_enable.sby
+
+# survivor 6: the window buffer written on the falling edge
+if [ $selftest -eq 0 ]; then
+  copy m6_store_collision gold
+else
+  # an engine may read the word being written
+  copy m6_store_collision gold dpi_window_store.sv \
+    '{1'"${q}"'b0, read_word[engine]} < fill_count_q' '{1'"${q}"'b0, read_word[engine]} <= fill_count_q'
+fi
+prove m6_store_collision m6_store_collision.sby
+
+copy m6_window_ram_clock gold
+if [ $selftest -eq 0 ]; then
+  copy m6_window_ram_clock gate dpi_window_ram.sv '.wclk      (clk),' '.wclk      (!clk),'
+else
+  # both ports on the falling edge: reads come half a cycle early
+  copy m6_window_ram_clock gate dpi_window_ram.sv '.rclk      (clk),' '.rclk      (!clk),' &&
+    "$eq_dir/mutate.py" "$work/m6_window_ram_clock/gate" "$work/m6_window_ram_clock/gate.2" dpi_window_ram.sv \
+      '.wclk      (clk),' '.wclk      (!clk),' &&
+    rm -rf "$work/m6_window_ram_clock/gate" && mv "$work/m6_window_ram_clock/gate.2" "$work/m6_window_ram_clock/gate"
+fi
+prove m6_window_ram_clock m6_window_ram_clock.sby
+
+# survivor 4: credits_full of the dispatcher
+if [ $selftest -eq 0 ]; then
+  copy m4_slice_interface gold
+else
+  # a credit in every cycle of meta_ready, with or without a word
+  copy m4_slice_interface gold dpi_meta_update.sv 'credit_q <= meta_valid_q && meta_ready;' 'credit_q <= meta_ready;'
+fi
+prove m4_slice_interface m4_slice_interface.sby
+
+# The lemma and the miter of survivor 4 do not close yet (see
+# doc/verification.rst): the lemma's induction needs an invariant of the input
+# ready that is not written, and the miter assumes the lemma. They run with a
+# shorter limit, and their self-test is skipped.
+if [ $selftest -eq 0 ]; then
+  copy m4_credits_lemma gold
+  timeout_s=${MUTANT_PROOF_OPEN_TIMEOUT:-600} prove m4_credits_lemma m4_credits_lemma.sby
+  copy m4_credits_full gold
+  copy m4_credits_full gate dpi_dispatch.sv \
+    "        credits_full = 1${q}b0;" "        credits_full = 1${q}b1;"
+  timeout_s=${MUTANT_PROOF_OPEN_TIMEOUT:-600} prove m4_credits_full m4_credits_full.sby
+fi
+
+exit $status
