@@ -42,8 +42,7 @@
       "+test=passes",
       "+test=pauses",
       "+test=framing",
-      "+test=backpressure",
-      "+test=record_burst",
+      "+test=backpressure,record_burst",
       "+test=reset_traffic",
       "+test=reset_access",
       "+test=tables",

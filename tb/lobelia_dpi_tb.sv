@@ -1533,9 +1533,62 @@ module lobelia_dpi_tb;
 
   //--------------------------------------------------------------------------
 
+  // Put the bench back as it is at time zero, ahead of each test of a list.
+  // Registers and tables keep their contents, so every test loads its own.
+  task automatic clear_test_state();
+    checking = 1'b0;
+    core_quiet = 1'b0;
+    cfg_quiet = 1'b0;
+    scan_mode = 1'b0;
+    core_grace = 3;
+    cfg_grace = 2;
+
+    // input and register master
+    win_valid = 1'b0;
+    reg_req = 1'b0;
+    access_dropped = 1'b0;
+    abandon = 1'b0;
+    drive_index = -1;
+    windows_driven = 0;
+    beat_position = 0;
+
+    // scoreboard
+    last_taken_beat = -1;
+    taken_last = -1;
+    meta_next = 0;
+    record_floor = 0;
+    records_due = 0;
+    metas_seen = 0;
+    records_seen = 0;
+    frame_errors_seen = 0;
+    expected_frame_errors = 0;
+    for (int w = 0; w < MAX_WINDOWS; w++) begin
+      record_done[w] = 0;
+      start_cycle[w] = 0;
+      meta_cycle[w] = 0;
+      latency[w] = 0;
+    end
+
+    // stimulus controls
+    pause_mode = PAUSE_NONE;
+    pause_percent = 0;
+    long_pause_percent = 0;
+    meta_ready_mode = READY_ON;
+    match_ready_mode = READY_ON;
+    ready_low_percent = 0;
+    burst_max = 1;
+    meta_hold = 0;
+    match_hold = 0;
+    record_hold_check = 1'b0;
+  endtask
+
   initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    string test_list;
+    string tests [$];
+    int from;
+
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
@@ -1543,26 +1596,43 @@ module lobelia_dpi_tb;
     // folder, such as a patched copy of the sources.
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
-    void'($urandom(seed));
-    $display("[tb] test %s, seed %0d", test, seed);
 
-    case (test)
-      "workload": begin watchdog_cycles = 60000; test_workload(); end
-      "latency": begin watchdog_cycles = 30000; test_latency(); end
-      "passes": begin watchdog_cycles = 40000; test_passes(); end
-      "pauses": begin watchdog_cycles = 40000; test_pauses(); end
-      "framing": begin watchdog_cycles = 40000; test_framing(); end
-      "backpressure": begin watchdog_cycles = 60000; test_backpressure(); end
-      "record_burst": begin watchdog_cycles = 80000; test_record_burst(); end
-      "reset_traffic": begin watchdog_cycles = 60000; test_reset_traffic(); end
-      "reset_access": begin watchdog_cycles = 200000; test_reset_access(); end
-      "tables": begin watchdog_cycles = 60000; test_tables(); end
-      "test_mode": begin watchdog_cycles = 40000; test_test_mode(); end
-      "random": begin watchdog_cycles = 60000; test_random(); end
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // split the list at commas
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
 
-    wait_core(50);
+    // Each test runs as if alone, with its own seed and watchdog budget
+    foreach (tests[index]) begin
+      test = tests[index];
+      clear_test_state();
+      void'($urandom(seed));
+      $display("[tb] test %s, seed %0d", test, seed);
+
+      case (test)
+        "workload": begin watchdog_cycles = cycle + 60000; test_workload(); end
+        "latency": begin watchdog_cycles = cycle + 30000; test_latency(); end
+        "passes": begin watchdog_cycles = cycle + 40000; test_passes(); end
+        "pauses": begin watchdog_cycles = cycle + 40000; test_pauses(); end
+        "framing": begin watchdog_cycles = cycle + 40000; test_framing(); end
+        "backpressure": begin watchdog_cycles = cycle + 60000; test_backpressure(); end
+        "record_burst": begin watchdog_cycles = cycle + 80000; test_record_burst(); end
+        "reset_traffic": begin watchdog_cycles = cycle + 60000; test_reset_traffic(); end
+        "reset_access": begin watchdog_cycles = cycle + 200000; test_reset_access(); end
+        "tables": begin watchdog_cycles = cycle + 60000; test_tables(); end
+        "test_mode": begin watchdog_cycles = cycle + 40000; test_test_mode(); end
+        "random": begin watchdog_cycles = cycle + 60000; test_random(); end
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+
+      wait_core(50);
+      if (tests.size() > 1)
+        $display("[tb] test %s: finished at core cycle %0d, %0d errors so far", test, cycle, errors);
+    end
+
     if (errors == 0)
       $display("BENCH PASS");
     $finish;

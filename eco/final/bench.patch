@@ -1,16 +1,24 @@
 --- a/design.json
 +++ b/design.json
-@@ -50,7 +50,12 @@
+@@ -40,16 +40,16 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=latency",
+-      "+test=passes",
+-      "+test=pauses",
+-      "+test=framing",
++      "+test=passes,pauses",
++      "+test=framing,test_mode",
+       "+test=backpressure,record_burst",
+       "+test=reset_traffic",
+       "+test=reset_access",
        "+test=tables",
-       "+test=test_mode",
+-      "+test=test_mode",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
 +      "+test=random +seed=2",
-+      "+test=depth_drop",
-+      "+test=depth_limit",
-+      "+test=depth_reset",
-+      "+test=depth_ack",
-+      "+test=depth_random"
++      "+test=depth_drop,depth_limit,depth_random",
++      "+test=depth_reset,depth_ack"
      ]
    },
    "spec": "doc/plan.rst",
