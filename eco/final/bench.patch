@@ -22,3 +22,14 @@
      ]
    },
    "spec": "doc/plan.rst",
+--- a/designs/dpi_slice.json
++++ b/designs/dpi_slice.json
+@@ -36,7 +36,7 @@
+     "inc": [],
+     "data": ["tests/cases"],
+     "seconds": 40,
+-    "plusargs": ["+test=workload"]
++    "plusargs": ["+test=workload", "+test=depth_drop,depth_limit,depth_random", "+test=depth_reset,depth_ack"]
+   },
+   "spec": "doc/plan.rst",
+   "model": "model/dpi_model.py",
