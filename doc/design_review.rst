@@ -9,7 +9,9 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run.
+simulation was run. R15 to R20 come from the sign-off runs of the base
+revision and from the work on the final revision, and were reviewed in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -148,4 +150,107 @@ simulation was run.
      - A window is abandoned only if a byte that it would scan lies past the
        largest limit. It then returns ``done``, its offset advanced as if
        fully scanned, and its input state.
-     - Final revision bench run (final revision, not built yet).
+     - ``+test=depth_drop,depth_limit,depth_random`` of the final
+       revision's bench: largest limit 100 with a window at offset 64, and
+       largest limit 127 with windows that end at bytes 127 and 128.
+   * - R15
+     - The register port's flops at the north edge hung on a ``cfg_clk``
+       leaf whose buffer stood in the spine about 78 um away, so their clock
+       slew was 76.3 ps at TT and 79.2 ps at SS against the 60 ps limit.
+     - serious
+     - After the tree is built, every register is brought within 30 um of
+       its leaf buffer: a far group joins a leaf of the same root within
+       reach, a leaf whose sinks lie together takes its buffer to them with a
+       repeater on a long input, and otherwise each group gets a buffer.
+       The clock check reads the slew at every clock pin at SS, TT and FF.
+     - ``clocks`` of ``signoff`` and ``check-clock-tree`` in
+       ``base_signoff``.
+   * - R16
+     - The clock trunk drove two wires of 136 um from the centre of the
+       spine, and the port trunk one of 138 um, so the branch buffers saw
+       79.3 ps of slew at SS, routed.
+     - moderate
+     - A repeater halfway along each of the three trunk wires.
+     - Tree slew of ``check-clock-tree`` in ``base_signoff``.
+   * - R17
+     - The slice's timing views were written after extraction without
+       reading the wires back, so they were timed without wire parasitics.
+       Their clock insertion read 164.6 ps at SS against 205.8 ps on the
+       wires, and the top's registers were balanced 41 ps early against the
+       slice flops.
+     - serious
+     - The abstract reads the extracted wires back as SPEF before it writes
+       each view, and the top's delay chains aim at 206 ps (SS) and 129 ps
+       (FF) inside the slice.
+     - Flat timing and ``check-clock-tree`` in ``base_signoff``.
+   * - R18
+     - Eight mutants survived the sign-off mutant checks of the base
+       revision (four a draw), and the verification plan argued them
+       equivalent without proof.
+     - moderate
+     - Three are proved equivalent by miters that the project runs (clock
+       gate enable held at 1, test enable inverted, window buffer written on
+       the falling edge). Three change only which engine takes a window and
+       the order of records of different windows, which the specification
+       leaves free. The lost reset of ``entry_valid_q`` and ``credits_full``
+       held at 1 stay undecided and are listed as survivors.
+     - ``make mutant-proofs`` (six proved, two undecided).
+   * - R19
+     - With every byte a match and ``match_ready`` low, both engines of a
+       slice fill the record queue, and a registered stall flag lets one
+       record more from each engine through than the three-record headroom
+       allowed. 139 of 7,086 records were lost or replaced.
+     - serious
+     - The queue stalls the engines four records ahead of each in the base
+       revision, and five in the final revision, whose depth check adds a
+       record register.
+     - ``+test=record_burst``.
+   * - R20
+     - The repair on the global routes of the top placed 3,119 hold buffers
+       at a 20 ps margin, most of them on scan paths, where the margin might
+       be too large.
+     - minor
+     - None. Extracted hold was up to 31 ps worse than on the global routes,
+       and 7 pins in ``func`` and 13 in ``shift`` lost more than 20 ps, so
+       the margin stays. The hold buffers take about 300 um2.
+     - Hold section of the ``base_signoff`` record.
+
+Final revision cases
+--------------------
+
+Each case of the final revision is a test of its bench, run in the run
+named (``+test`` lists the tests in order). Results are those of the final
+bench at commit 42ba314 and of the final slice's sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Case
+     - Run
+     - Result
+   * - A limit per rule in each of the sixteen tag groups, the match at the
+       limit kept and the one past it dropped
+     - ``depth_drop,depth_limit,depth_random``
+     - pass
+   * - R14: largest limit 100 and a window at offset 64; largest limit 127
+       with windows that end at bytes 127 and 128
+     - ``depth_drop,depth_limit,depth_random``
+     - pass
+   * - Depth writes under traffic (refused with ``table_error``) and across
+       a core reset (kept, R7)
+     - ``depth_reset,depth_ack``
+     - pass
+   * - A depth write acknowledged only after it has landed in every slice
+       (R12)
+     - ``depth_reset,depth_ack``
+     - pass
+   * - Sustained workload, at most 4.5 cycles a window
+     - ``workload``
+     - 4.036
+   * - Uncontended latency, at most 80 cycles
+     - ``latency``
+     - 77
+   * - Every base test with the limits at their maximum
+     - the other runs
+     - pass
