@@ -210,9 +210,11 @@ same way.
        at a 20 ps margin, most of them on scan paths, where the margin might
        be too large.
      - minor
-     - None. Extracted hold was up to 31 ps worse than on the global routes,
-       and 7 pins in ``func`` and 13 in ``shift`` lost more than 20 ps, so
-       the margin stays. The hold buffers take about 300 um2.
+     - None. At FF, extracted hold was 1.5 ps worse than on the global
+       routes at the median and up to 38 ps worse on a few pins of the
+       register port and the reset synchronizer. 6 pins in ``func`` and 7 in
+       ``shift`` lost more than 20 ps, and 78 and 92 more than 10 ps, so the
+       margin stays and the rounds on the routed top mend the rest.
      - Hold section of the ``base_signoff`` record.
 
 Final revision cases
