@@ -14,6 +14,21 @@ dpi_slice,setup_slack_ns,0.134333
 dpi_slice,synth_cells,25485
 dpi_slice,timed_endpoints,15910
 dpi_slice,wire_length_um,170315
+dpi_slice_final,bench_cycles_per_window,4.036
+dpi_slice_final,bench_steady_end_ns,17482.7
+dpi_slice_final,bench_steady_start_ns,15725.1
+dpi_slice_final,cell_area_um2,3861.91
+dpi_slice_final,core_area_um2,14161.3
+dpi_slice_final,die_area_um2,14419.6
+dpi_slice_final,excepted_endpoints,0
+dpi_slice_final,exceptions,2
+dpi_slice_final,hold_slack_ns,0.003999
+dpi_slice_final,period_ns,1.111
+dpi_slice_final,power_mw,58.4477
+dpi_slice_final,setup_slack_ns,0.115725
+dpi_slice_final,synth_cells,27720
+dpi_slice_final,timed_endpoints,17446
+dpi_slice_final,wire_length_um,178907
 lobelia_dpi,bench_cycles_per_window,4.036
 lobelia_dpi,bench_idle_latency_cycles,77
 lobelia_dpi,bench_steady_end_ns,16719.4
