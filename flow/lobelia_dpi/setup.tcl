@@ -116,11 +116,24 @@ set scan_no_chain_end {*sync*stage*0*}
 
 # clock tree
 # The slice's flops are clocked this long after its clock pin, in ps by
-# corner. It is the rising max_clock_tree_path arc of the slice abstract
-# written from the routed slice, timed on its extracted wires. Top registers
-# hang from delay chains, so that they are clocked at the slice pin arrival
-# plus this figure.
-set slice_clock_insertion {ss 206 ff 129}
+# corner: the rising max_clock_tree_path arc of the slice's timing view,
+# written from the routed slice on its extracted wires. Top registers hang
+# from delay chains, so that they are clocked at the slice pin arrival plus
+# this figure. Synthesis runs before the views exist and needs none.
+proc slice_insertion {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "setup: no max_clock_tree_path arc in $lib"
+  }
+  return [expr {round($value)}]
+}
+set slice_clock_insertion {}
+foreach corner {ss ff} {
+  set view $slice_abstract/dpi_slice_[kit_corner_tag $corner].lib
+  if {[file exists $view]} { dict set slice_clock_insertion $corner [slice_insertion $view] }
+}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_column_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
