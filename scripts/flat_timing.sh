@@ -24,10 +24,16 @@ if [ "${FLAT_INPUTS:-signoff}" = views ]; then
   export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$slice_default.v}
   export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-$slice_default.spef}
 else
-  export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$BUILD/signoff/lobelia_dpi/layout/final.v}
-  export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$BUILD/signoff/lobelia_dpi/parasitics/{corner}.spef}
-  export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$BUILD/signoff/dpi_slice/layout/final.v}
-  export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-$BUILD/signoff/dpi_slice/parasitics/{corner}.spef}
+  # The SPEF defaults stand apart, because the brace of {corner} would end
+  # the parameter expansion.
+  top_default=$BUILD/signoff/lobelia_dpi
+  slice_default=$BUILD/signoff/dpi_slice
+  top_spef_default="$top_default/parasitics/{corner}.spef"
+  slice_spef_default="$slice_default/parasitics/{corner}.spef"
+  export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_default/layout/final.v}
+  export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_spef_default}
+  export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$slice_default/layout/final.v}
+  export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-$slice_spef_default}
 fi
 export FLAT_LIB_DIR=${FLAT_LIB_DIR:-$FLAT_DIR/lib}
 
