@@ -120,20 +120,22 @@ set scan_no_chain_end {*sync*stage*0*}
 # written from the routed slice on its extracted wires. Top registers hang
 # from delay chains, so that they are clocked at the slice pin arrival plus
 # this figure. Synthesis runs before the views exist and needs none.
-proc slice_insertion {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "setup: no max_clock_tree_path arc in $lib"
+proc slice_clock_insertions {folder} {
+  set insertions {}
+  foreach corner {ss ff} {
+    set lib $folder/dpi_slice_[kit_corner_tag $corner].lib
+    if {![file exists $lib]} continue
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      error "setup: no max_clock_tree_path arc in $lib"
+    }
+    dict set insertions $corner [expr {round($value)}]
   }
-  return [expr {round($value)}]
+  return $insertions
 }
-set slice_clock_insertion {}
-foreach corner {ss ff} {
-  set view $slice_abstract/dpi_slice_[kit_corner_tag $corner].lib
-  if {[file exists $view]} { dict set slice_clock_insertion $corner [slice_insertion $view] }
-}
+set slice_clock_insertion [slice_clock_insertions $slice_abstract]
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_column_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
