@@ -59,22 +59,39 @@ Sign-off
 
 ``signoff run signoff/dpi_slice_final.toml -j 4 --record`` (its ``[frozen]``
 start is the base's routed slice, keeping ``pins``, ``pin_order`` and
-``outline``)::
+``outline``) passed on its third run, at commit 8f4bd30 on these databases::
 
-    PASS  frozen       3 of 3 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  drc          3 of 3 items passed
-    FAIL  mutants      1 of 2 items passed
-            fail all: 83.333 % (at least 85), 25 of 30 caught
-    SIGNOFF FAIL dpi_slice_final (not signed off): 28 passed; failed: mutants
+    PASS  frozen       3 of 3 items passed, 125 s
+    PASS  bench        6 of 6 items passed, 721 s
+    PASS  slack        36 of 36 items passed, 1096 s
+    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  mutants      2 of 2 items passed, 1643 s
+    SIGNOFF PASS dpi_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The first run of the configuration failed its bench, because sign-off runs
-the bench from the project root, where the final revision's depth cases are
-missing. The bench now reads its cases from the folder that ``+cases``
-names, and the final design descriptions pass the patched copy's folder.
+``record`` wrote the configuration's first figures to ``runs/signoff.csv``.
+The two runs before it failed, each at a cause that was then fixed:
 
-Three of the five mutant survivors lay in the depth logic (a bit of the
-largest limit stuck at 1, the largest-limit walk's condition inverted, the
-depth write decode stuck at 0), because the slice configuration ran only
-``workload``, whose limits are all at their maximum. The slice's final bench
-now also runs the depth tests.
+- The first failed its bench, coverage, gate simulation, mutants, power and
+  drop, because sign-off runs the bench from the project root, where the
+  final revision's depth cases are missing (``$readmem file not found:
+  tests/cases/depth_max.hex``). The bench now reads its cases from the
+  folder that ``+cases`` names, and the final design descriptions pass the
+  patched copy's folder.
+- The second failed only the mutant draw, 25 of 30 (83.3%, at least 85%).
+  Three survivors lay in the depth logic (a bit of the largest limit stuck
+  at 1, the largest-limit walk's condition inverted, the depth write decode
+  stuck at 0), because the slice's bench ran only ``workload``, whose limits
+  are all at their maximum. The slice's final bench now also runs
+  ``depth_drop,depth_limit,depth_random`` and ``depth_reset,depth_ack``, and
+  the draw caught 26 of 30 and 20 of 20 in control. The four left are the
+  base's kinds (a clock gate's test enable, the window buffer's clock edge,
+  engine choice twice).
+
+Not run
+-------
+
+The final revision's top, its flat timing and its own checks on the final
+pair. Only some checks ran on the final slice with the base top standing in
+(SLVT 7.44% in the slice, flat utilization 52.23%, scan shift of 35,622
+flops, slice insertion 238.5 ps and skew 36.0 ps at SS), and they are
+estimates for the block.

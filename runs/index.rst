@@ -138,6 +138,24 @@ estimate.
      - 0
      - 0 judged (337 of 1,682 windows)
      - 50.38% flat, 572 by 286 um, 25,719 cells
+   * - ``base_signoff``
+     - 0e9034f
+     - clean ``make signoff``, slice PASS, top PASS on the rerun
+     - +154.6 slice, +36.2 top
+     - 0
+     - +3.3 slice (FF), +8.8 top (``shift``, FF)
+     - 0
+     - 0 judged
+     - 50.30% flat, 26,730 cells a slice, 25,621 in the top
+   * - ``dpi_slice_final``
+     - 8d28e2a
+     - final slice, GDS and sign-off, mutants FAIL then PASS
+     - +115.7
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 judged (36 of 156 windows)
+     - 69.1% of the slice core, 29,610 cells
 
 Sizing
 ------

@@ -24,7 +24,7 @@ dpi_slice_final,excepted_endpoints,0
 dpi_slice_final,exceptions,2
 dpi_slice_final,hold_slack_ns,0.003999
 dpi_slice_final,period_ns,1.111
-dpi_slice_final,power_mw,58.4477
+dpi_slice_final,power_mw,58.5565
 dpi_slice_final,setup_slack_ns,0.115725
 dpi_slice_final,synth_cells,27720
 dpi_slice_final,timed_endpoints,17446
@@ -33,16 +33,16 @@ lobelia_dpi,bench_cycles_per_window,4.036
 lobelia_dpi,bench_idle_latency_cycles,77
 lobelia_dpi,bench_steady_end_ns,16719.4
 lobelia_dpi,bench_steady_start_ns,14961.8
-lobelia_dpi,cell_area_um2,3432.53
+lobelia_dpi,cell_area_um2,3425.59
 lobelia_dpi,core_area_um2,157114
 lobelia_dpi,die_area_um2,163592
 lobelia_dpi,excepted_endpoints,580
 lobelia_dpi,exceptions,16
-lobelia_dpi,hold_slack_ns,0.003255
+lobelia_dpi,hold_slack_ns,0.008755
 lobelia_dpi,max_delays_ns,5.111
 lobelia_dpi,period_ns,1.111
-lobelia_dpi,power_mw,477.165
-lobelia_dpi,setup_slack_ns,0.075105
+lobelia_dpi,power_mw,476.506
+lobelia_dpi,setup_slack_ns,0.036203
 lobelia_dpi,synth_cells,20008
 lobelia_dpi,timed_endpoints,17320
-lobelia_dpi,wire_length_um,319056
+lobelia_dpi,wire_length_um,318617
