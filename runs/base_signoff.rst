@@ -252,20 +252,36 @@ the block's flat cell area.
 Own checks
 ----------
 
-=================== ========================================================================
-Check               Result in ``base_signoff``
-=================== ========================================================================
-``check-xsim``      PASS, no control output unknown after reset (1 window, 3 records)
-``check-slvt``      PASS, 8.82% in the slice, 3.77% in the top, 8.28% flat (at most 28%)
-``check-utilization`` PASS, flat utilization 50.30% (cells 32,212.5 um2, macros 46,816 um2)
-``check-channels``  PASS, every channel 11.880 um (at most 12 um)
-``check-clock-tree`` PASS, block 438.9 ps and 40.3 ps at SS, slew as in the table above
-``check-scan-shift`` PASS, every one of the 19 chains shifts its pattern through, 32,614 flops
-``check-ir-sum``    PASS, VDD 0.932% + 0.910% = 1.842%, VSS 0.904% + 0.685% = 1.589% (3%)
-``check-selftest``  PASS, 10 of 10 bad inputs caught
-``flat-timing``     PASS on the rerun (commit d68f760), no violation in either mode at SS, TT or FF; worst setup +36.0 ps (SS), hold +3.9 ps (FF); no slice endpoint worse flat than alone
-``flat-timing-fails`` PASS on the rerun, a missing SPEF and an unlinked slice copy both fail
-=================== ========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result in ``base_signoff``
+   * - ``check-xsim``
+     - PASS, no control output unknown after reset (1 window, 3 records)
+   * - ``check-slvt``
+     - PASS, 8.82% in the slice, 3.77% in the top, 8.28% flat (at most 28%)
+   * - ``check-utilization``
+     - PASS, flat utilization 50.30% (cells 32,212.5 um2, macros 46,816 um2)
+   * - ``check-channels``
+     - PASS, every channel 11.880 um (at most 12 um)
+   * - ``check-clock-tree``
+     - PASS, block 438.9 ps and 40.3 ps at SS, slew as in the table above
+   * - ``check-scan-shift``
+     - PASS, all 19 chains shift their patterns through, 32,614 flops
+   * - ``check-ir-sum``
+     - PASS, VDD 0.932% + 0.910% = 1.842%, VSS 0.904% + 0.685% = 1.589%
+       (at most 3%)
+   * - ``check-selftest``
+     - PASS, 10 of 10 bad inputs caught
+   * - ``flat-timing``
+     - PASS on the rerun (commit d68f760), no violation in either mode at
+       SS, TT or FF, worst setup +36.0 ps (SS) and hold +3.9 ps (FF), no
+       slice endpoint worse flat than alone
+   * - ``flat-timing-fails``
+     - PASS on the rerun, a missing SPEF and an unlinked slice copy both
+       fail
 
 The clock check's slew part was seen to fail on the layout of
 ``lobelia_dpi_rebuild`` before this run::
