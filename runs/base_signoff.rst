@@ -32,9 +32,9 @@ records ahead of each engine   ``record_burst``
 Wall time of each step
 ----------------------
 
-Started at 09:39 UTC, at 8 threads a flow and 6 for the slice's sign-off.
-Steps on one line of the script ran in order, and the slice, the top's
-synthesis and the four-state simulation side by side.
+The run started at 09:39 UTC and ended at 13:17, at 8 threads for each flow
+and 6 for the slice's sign-off. The slice, the top's synthesis and the
+four-state simulation ran side by side.
 
 ======================================== ========== ========================================
 Step                                     Wall time  Note
@@ -53,8 +53,7 @@ Step                                     Wall time  Note
 ``lobelia_dpi`` floorplan                14 s
 ``lobelia_dpi`` global placement         100 s
 ``lobelia_dpi`` placement                200 s
-``lobelia_dpi`` clock tree and shift     345 s
-hold
+``lobelia_dpi`` clock tree, shift hold   345 s
 ``lobelia_dpi`` global route and repair  1,375 s
 ``lobelia_dpi`` detailed route           1,806 s
 ``lobelia_dpi`` hold round, ``shift``    2,310 s    6 cells, incremental detailed route
@@ -64,7 +63,7 @@ hold
 ``signoff run`` on the top               3,095 s    beside the database checks
 Database checks                          238 s      SLVT, utilization, channels, clock tree,
                                                     scan shift
-IR sum, self-test                        386 s     
+IR sum, self-test                        386 s
 ======================================== ========== ========================================
 
 Verdicts
