@@ -10,8 +10,9 @@ comes from. Ports and registers are given in *Interface of lobelia-dpi*, and
 function and timing behind them in *Design specification of lobelia-dpi*.
 
 Every measured figure on this page names the run that measured it, and the
-runs are described in *Run records*. The block is not signed off yet, and the
-misses that stand are listed under `Open points`_.
+runs are described in *Run records*. The base revision is signed off at both
+levels, the final revision's slice too, and the points still open are listed
+under `Open points`_.
 
 Revisions
 ---------
@@ -44,11 +45,13 @@ advanced as if fully scanned, and the state it arrived with, and it reports
 only the matches of bytes within their rules' limits. Like the tables, the
 depth registers have no reset.
 
-The final revision adds about 8% of logic. The slice keeps room for it, and
-the flat utilization is expected to rise from the base revision's 50.38%
-(run ``lobelia_dpi_rebuild``) to about 51.5%. Timing, power and drop of the
-final revision have not been measured, so use the base revision's figures
-below as a guide only.
+The final revision adds about 9% of synthesized cells to the slice, which
+takes them in the room that the base held free. With the base top, the flat
+utilization rises from 50.30% (run ``base_signoff``) to about 52.2% (run
+``dpi_slice_final``, an estimate until the final top is built). The final
+slice has +115.7 ps of setup and +4.0 ps of hold and draws 58.6 mW. The
+final top's timing, power and drop have not been measured, so use the base
+revision's figures below as a guide for it.
 
 Placement and supplies
 ----------------------
@@ -77,11 +80,11 @@ given to the slices and 2% to the top level.
    ================================= ============= ============= =========================
    Figure                            VDD           VSS           Run
    ================================= ============= ============= =========================
-   Drop in a slice                   0.93%         0.90%         ``lobelia_dpi_rebuild``
-   Drop in the top level             0.91%         1.13%         ``lobelia_dpi_rebuild``
-   Sum of the two levels             1.84%         2.04%         ``lobelia_dpi_rebuild``
-   Power of one slice                58.4 mW                     ``dpi_slice_signoff``
-   Power of the block                477.2 mW                    ``lobelia_dpi_rebuild``
+   Drop in a slice                   0.93%         0.90%         ``base_signoff``
+   Drop in the top level             0.91%         0.69%         ``base_signoff``
+   Sum of the two levels             1.84%         1.59%         ``base_signoff``
+   Power of one slice                58.3 mW                     ``base_signoff``
+   Power of the block                476.5 mW                    ``base_signoff``
    ================================= ============= ============= =========================
 
 Power is measured on the testbench's sustained workload at 900 MHz, and the
@@ -103,16 +106,15 @@ insertion below.
    ======================================= ================= ================= =========================
    Sinks                                   SS                FF                Run
    ======================================= ================= ================= =========================
-   The eight slice clock pins              180.6 to 183.4 ps 124.0 to 125.6 ps ``lobelia_dpi_rebuild``
-   Slice flops                             about 346.8 ps    about 221.1 ps    ``lobelia_dpi_rebuild``
-   Top-level ``core_clk`` registers        335.6 to 361.2 ps 216.8 to 234.3 ps ``lobelia_dpi_rebuild``
-   ``cfg_clk`` registers                   378.2 to 402.0 ps 222.4 to 245.5 ps ``lobelia_dpi_rebuild``
-   Every ``core_clk`` sink, timed flat     335.6 to 404.4 ps                   ``lobelia_dpi_rebuild``
+   The eight slice clock pins              223.6 to 227.5 ps 145.1 to 149.1 ps ``base_signoff``
+   Top-level ``core_clk`` registers        404.6 to 438.9 ps 251.1 to 272.2 ps ``base_signoff``
+   ``cfg_clk`` registers, mean             432.0 ps          255.5 ps          ``base_signoff``
+   Every ``core_clk`` sink, timed flat     398.6 to 438.9 ps 245.0 to 272.6 ps ``base_signoff``
    ======================================= ================= ================= =========================
 
 The limits are 595 ps of insertion and 100 ps of skew over the block. The
-flat figure, with 68.8 ps of spread, comes from the flat timing of both
-levels in that run. The Liberty views carry the insertion of each clock pin
+flat figure, with 40.3 ps of spread at SS, comes from the clock check over
+both levels in that run. The Liberty views carry the insertion of each clock pin
 as its clock tree path arcs.
 
 Every port budget counts from the clock edge at one reference register of
@@ -139,12 +141,12 @@ The reset pins have no budget, because each reset is synchronized inside the
 block. In function, ``scan_en`` and ``scan_mode`` are held at 0 and the scan
 data pins are static.
 
-With these budgets the base revision has +75.1 ps of setup at SS, and
-+31.2 ps (SS) and +8.6 ps (FF) of hold in function (run
-``lobelia_dpi_rebuild``). In shift its hold is +3.3 ps at SS and +4.9 ps at
-FF, so the scan inputs must not change before the clock edge at the
-reference register. The flat timing of both levels in the same run gives
-+36.8 ps of setup at SS and +8.2 ps of hold at FF.
+With these budgets the base revision has +36.2 ps of setup at SS, and
++34.3 ps (SS) and +10.0 ps (FF) of hold in function (run
+``base_signoff``). In shift its hold is +10.2 ps at SS and +8.8 ps at FF, so
+the scan inputs must not change before the clock edge at the reference
+register. The flat timing of both levels in the same run gives +36.0 ps of
+setup at SS and +3.9 ps of hold at FF.
 
 Resets
 ------
@@ -193,7 +195,7 @@ Chains            Clock        Flops
 ================= ============ =====================================================
 
 The chains hold 32,614 flops in all, which the scan shift simulation of run
-``lobelia_dpi_rebuild`` shifted through on the final netlists. Each chain
+``base_signoff`` shifted through on the final netlists. Each chain
 holds flops of one clock domain, so no lockup latch is needed. Set
 ``scan_mode`` to 1 for test, which passes the reset pins straight through
 the synchronizers, and ``scan_en`` to 1 to shift. In function both are 0.
@@ -277,10 +279,12 @@ views are enough.
 Open points
 -----------
 
-The base revision has these misses, from run ``lobelia_dpi_rebuild``:
+The base revision is signed off at both levels (run ``base_signoff``),
+with these points open:
 
-* Clock slew. Seven ``cfg_clk`` register pins of the register port see
-  76.3 ps at TT, against sign-off's 60 ps.
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* Shift hold keeps only +3.3 ps at SS.
+* Inside the slice one leaf buffer of the clock tree sees 73.4 ps of slew at
+  its input at SS. Every clock pin is within 60 ps.
+* The final revision's top is not built to the end, so none of its figures
+  is measured yet.
