@@ -129,7 +129,6 @@ Open, with the reason:
   and the slice clock pins reach 227.5 ps of the 230 ps budget at SS.
 - DRC was judged on the windows that signoff drew (337 of 1,682 at the top,
   36 of 156 in the final slice), and the other windows were not checked.
-- The integration notes still quote the figures of `lobelia_dpi_rebuild`.
 
 ## RTL freeze
 
