@@ -288,6 +288,16 @@ The clock check's slew part was seen to fail on the layout of
     check_clock_tree: tt lobelia_dpi cfg_clk slew at clock pins: 75.1 ps (at most 60) OVER at u_regs.front_addr_q\[5\]_reg/CLK, 87 pins
     check_clock_tree: FAIL, insertion, skew, or clock slew not met or not measured
 
+Hand-off views
+--------------
+
+``make handoff-base`` then wrote the base revision's views from this build
+in 7 min 26 s at 4 threads (commit f610e01): for each level the GDS, the LEF,
+Liberty at SS, TT and FF (each corner in a session of its own, on the
+extracted wires), the Verilog netlist, SPEF for SS, TT and FF and the SDC of
+``func`` and ``shift``, with a ``MANIFEST.txt``. The kit has one set of
+extraction rules, so the three SPEF files of a level are the same.
+
 Before and after
 ----------------
 

@@ -101,8 +101,10 @@ Closed:
   configurations, its bench (every test passing), and its slice's
   `SIGNOFF PASS` in the base outline and pins.
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF for each corner and SDC for each mode of each level and revision,
-  tested on the base revision, and the [integration notes](doc/integration.rst).
+  SPEF for each corner and SDC for each mode of each level and revision.
+  It built every view of the base revision from the `base_signoff` build
+  in 7.5 minutes. The [integration notes](doc/integration.rst) quote that
+  run's figures.
 
 Open, with the reason:
 
