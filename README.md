@@ -68,7 +68,7 @@ not run.
 | Channels between slices | at most 12 um | 11.88 um | same floorplan |
 | Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice `frozen` PASS |
 | Static IR drop, summed over the levels | 3% per rail | VDD 1.84%, VSS 1.59% | slice 0.93% |
-| DRC of the GDS | no class beyond a stock block's | none judged (top 337 of 1,682 windows) | slice: none judged (36 of 156 windows) |
+| DRC of the GDS | no class beyond a stock block's | no judged marker (top: on the 337 of 1,682 windows drawn) | slice: no judged marker (36 of 156 windows drawn) |
 | Cells | about 27,000 a slice, 231,000 in all | 26,730 a slice, 239,461 flat | 29,610 a slice |
 | Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | not run |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
