@@ -35,13 +35,15 @@ help:
 	@echo "make abstract-LEVEL            LEF and Liberty views of a hardened level"
 	@echo "     ABSTRACT_SOURCE=3_place   the same from the placed database"
 	@echo "make signoff                   every level to GDS, signoff run on each, and the own checks"
+	@echo "     RELEASE=1                 signoff run --release, under which an open item fails"
+	@echo "     RECORD=1                  signoff run --record, which writes runs/signoff.csv"
 	@echo "make ci                        the checks that CI runs"
-	@echo "levels: dpi_slice lobelia_dpi"
+	@echo "levels: dpi_slice lobelia_dpi dpi_slice_final lobelia_dpi_final"
 
 # whole builds
 .PHONY: signoff ci
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff_all.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD) bash scripts/signoff_all.sh
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh

@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
+# The final top's sign-off is the last long step, with little beside it.
+LAST_SIGNOFF_JOBS=${LAST_SIGNOFF_JOBS:-12}
 LOG_DIR=build/logs
 STEPS=$LOG_DIR/signoff_steps.txt
 mkdir -p "$LOG_DIR"
@@ -16,6 +18,12 @@ release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
   echo "signoff: every signoff run with --release"
+fi
+# With RECORD=1 every signoff run writes its figures to runs/signoff.csv,
+# which its record check then leaves out.
+if [ "${RECORD:-0}" = 1 ]; then
+  release+=(--record)
+  echo "signoff: every signoff run with --record"
 fi
 
 # Run one step, print its output under its name and note its result and
@@ -66,7 +74,7 @@ stages() {
 
 # Each chain of steps leaves its result in a file, for the steps that wait
 # on it.
-CHAINS="base_slice base_top base_slice_signoff final_slice"
+CHAINS="base_slice base_top base_slice_signoff final_slice final_slice_signoff"
 for chain in $CHAINS; do rm -f "$LOG_DIR/$chain.status"; done
 
 record() {
@@ -131,9 +139,13 @@ final_slice() {
   stages dpi_slice_final $BACK_END && step dpi_slice_final-abstract make abstract-dpi_slice_final THREADS="$THREADS"
 }
 
+final_slice_signoff() {
+  step dpi_slice_final-signoff signoff_full signoff/dpi_slice_final.toml "$SIGNOFF_JOBS"
+}
+
 # Final revision, one step at a time beside the base. Its slice runs beside
-# the base top's back end, and both slices are signed off before the final
-# top's back end starts, so that at most two flows run at once.
+# the base top's back end, and its sign-off beside the final top's, so that
+# at most two flows run at once.
 final_revision() {
   local slice_netlist top_netlist
   step final-src make final-src
@@ -143,12 +155,12 @@ final_revision() {
   step lobelia_dpi_final-synth make synth-lobelia_dpi_final THREADS="$THREADS"
   top_netlist=$?
 
-  # base slice sign-off, then the final slice and its sign-off
-  record base_slice_signoff base_slice_signoff
+  # the final slice, then its sign-off beside the final top's back end
   record final_slice final_slice $slice_netlist
   if passed final_slice; then
-    step dpi_slice_final-signoff signoff_full signoff/dpi_slice_final.toml "$SIGNOFF_JOBS"
+    record final_slice_signoff final_slice_signoff &
   else
+    echo fail > "$LOG_DIR/final_slice_signoff.status"
     not_run dpi_slice_final-signoff "the final slice did not pass"
   fi
 
@@ -160,8 +172,9 @@ final_revision() {
     || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
 
   # The final top's sign-off starts from the base top's routed database.
+  passed final_slice_signoff
   if passed base_top; then
-    step lobelia_dpi_final-signoff signoff_full signoff/lobelia_dpi_final.toml "$THREADS"
+    step lobelia_dpi_final-signoff signoff_full signoff/lobelia_dpi_final.toml "$LAST_SIGNOFF_JOBS"
   else
     not_run lobelia_dpi_final-signoff "the base top did not pass"
   fi
@@ -173,6 +186,7 @@ final_revision() {
 step check-xsim make check-xsim &
 record base_slice base_slice &
 record base_top base_top &
+record base_slice_signoff base_slice_signoff &
 final_revision &
 
 # base top sign-off, then the checks on its databases

@@ -33,6 +33,13 @@ unset_timing_derate
 move_sinks_off_branches
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 hang_macro_clock_pins $macro_pins $macro_clock_buffer ss
+
+# The tree builder leaves some branch buffers at the tree's branch points,
+# up to 50 um from their loads: on the base_signoff layout the leaf buffers
+# behind engine 0's clock gate saw 73.4 ps of slew at SS. Branch buffers
+# whose loads see more than 45 ps on estimated wires (73.4 ps routed read
+# 57.2 ps estimated) are moved to their loads, or sized up.
+repair_branch_slew 45 {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals {ss ff}

@@ -250,3 +250,76 @@ proc report_clock_arrivals {corners} {
   }
   return $figures
 }
+
+# Highest slew at the input pins on a net, over the loaded corners, in ps
+proc net_load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [get_full_name_of_iterm $iterm]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc get_full_name_of_iterm {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Bring the tree's branch nets within a slew target. A branch buffer whose
+# loads see more than the target is moved to the median of its loads, which
+# shortens the wires that it drives, and if that is not enough it is sized
+# up. Inputs of the moved buffers are judged in a second pass. The target
+# is taken on estimated wires, below the limit that the routed tree must
+# meet.
+proc repair_branch_slew {target sizes} {
+  set block [ord::get_db_block]
+  set repaired 0
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    dict for {net info} [clock_tree_nets] {
+      lassign $info domain branch
+      if {!$branch} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![is_clock_buffer $inst]} continue
+      set before [net_load_slew $net]
+      if {$before <= $target} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set middle [expr {[llength $xs] / 2}]
+      set old [$inst getLocation]
+      set master [$inst getMaster]
+      set x [expr {[lindex $xs $middle] - [$master getWidth] / 2}]
+      set y [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set after [net_load_slew $net]
+      set size [$master getName]
+      foreach bigger $sizes {
+        if {$after <= $target} break
+        if {[lsearch -exact $sizes $size] >= [lsearch -exact $sizes $bigger]} continue
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        set size $bigger
+        estimate_parasitics -placement
+        set after [net_load_slew $net]
+      }
+      incr repaired
+      puts [format "clock: branch %s, %.1f ps to %.1f ps, driver moved from %s to {%d %d}, %s" \
+        [$net getName] $before $after $old $x $y $size]
+    }
+  }
+  puts "clock: $repaired branch nets repaired to a slew of $target ps"
+}
