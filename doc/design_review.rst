@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R20 come from the sign-off runs of the base
+simulation was run. R15 to R21 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -216,6 +216,17 @@ same way.
        ``shift`` lost more than 20 ps, and 78 and 92 more than 10 ps, so the
        margin stays and the rounds on the routed top mend the rest.
      - Hold section of the ``base_signoff`` record.
+   * - R21
+     - Inside the slice the tree builder left the branch buffer behind
+       engine 0's clock gate at its branch point, 50 um from its thirteen
+       leaf buffers, whose inputs saw 73.4 ps of slew at SS. Every clock pin
+       was within 60 ps, so sign-off passed.
+     - minor
+     - The slice's clock stage moves a branch buffer to the median of its
+       loads, and sizes it up if that is not enough, where its loads see
+       over 45 ps on estimated wires. Five branch nets were moved, and the
+       skew at FF fell from 30.3 to 24.2 ps.
+     - ``check-clock-tree`` in ``build_1_0``.
 
 Final revision cases
 --------------------

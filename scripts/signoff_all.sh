@@ -8,6 +8,13 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 # The final top's sign-off is the last long step, with little beside it.
 LAST_SIGNOFF_JOBS=${LAST_SIGNOFF_JOBS:-12}
 LOG_DIR=build/logs
+
+# A release compares its figures with runs/signoff.csv, so it cannot write it.
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+  echo "signoff: RELEASE=1 compares with runs/signoff.csv and cannot take RECORD=1"
+  exit 2
+fi
+
 STEPS=$LOG_DIR/signoff_steps.txt
 mkdir -p "$LOG_DIR"
 : > "$STEPS"

@@ -101,7 +101,24 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 12 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the round did not touch. Unroute that net too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  set stopped [catch {
+    tee -variable route_log {detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 12 -verbose 1}
+  } message]
+  if {!$stopped} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 5} { error $message }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: routing stopped at $pin without an access point, net [$net getName] unrouted"
+  }
+}
 write_stage $build_dir/$stage.odb
 
 # timing on the extracted wires
