@@ -106,7 +106,7 @@ check_supplies {VDD VSS}
 # that the round did not touch. Unroute that net too and route again.
 for {set attempt 1} {1} {incr attempt} {
   set stopped [catch {
-    tee -variable route_log {detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 12 -verbose 1}
+    tee -variable route_log [list detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 12 -verbose 1]
   } message]
   if {!$stopped} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
