@@ -31,12 +31,13 @@ copy() {
   }
 }
 
-# prove NAME SBY: run one proof and print its result line
+# prove NAME SBY [TASK]: run one proof and print its result line
 prove() {
-  local name=$1 sby=$2 start end result log engines
+  local name=$1 sby=$2 task=${3:-} start end result log engines
   start=$(date +%s)
   log=$work/$name/sby.log
-  PROOF_DIR=$work/$name timeout "$timeout_s" sby -f -d "$work/$name/run" "$eq_dir/$sby" > "$log" 2>&1
+  echo "running $name: $sby${task:+ ($task)}, limit $timeout_s s"
+  PROOF_DIR=$work/$name timeout "$timeout_s" sby -f -d "$work/$name/run" "$eq_dir/$sby" $task > "$log" 2>&1
   local rc=$?
   end=$(date +%s)
   engines=$(sed -n '/^\[engines\]/{n;p;}' "$eq_dir/$sby")
@@ -125,17 +126,29 @@ else
 fi
 prove m4_slice_interface m4_slice_interface.sby
 
-# The lemma and the miter of survivor 4 do not close yet (see
-# doc/verification.rst): the lemma's induction needs an invariant of the input
-# ready that is not written, and the miter assumes the lemma. They run with a
-# shorter limit, and their self-test is skipped.
+# Survivor 4: the lemma that every slot credit is back wherever drained_q
+# reads credits_full. Its self-test is a bounded check, because a depth-1
+# induction only shows a bad design as an undecided step.
+lemma_task=proof
 if [ $selftest -eq 0 ]; then
   copy m4_credits_lemma gold
-  timeout_s=${MUTANT_PROOF_OPEN_TIMEOUT:-600} prove m4_credits_lemma m4_credits_lemma.sby
-  copy m4_credits_full gold
+else
+  # a credit of slice 0 that never returns
+  lemma_task=selftest
+  copy m4_credits_lemma gold dpi_dispatch.sv 'credit_q <= link_credit;' "credit_q <= link_credit & 8${q}hFE;"
+fi
+prove m4_credits_lemma m4_credits_lemma.sby $lemma_task
+
+copy m4_credits_full gold
+if [ $selftest -eq 0 ]; then
   copy m4_credits_full gate dpi_dispatch.sv \
     "        credits_full = 1${q}b0;" "        credits_full = 1${q}b1;"
-  timeout_s=${MUTANT_PROOF_OPEN_TIMEOUT:-600} prove m4_credits_full m4_credits_full.sby
+else
+  # the same mutant with a drained flag that ignores CTRL.enable
+  copy m4_credits_full gate dpi_dispatch.sv \
+    "        credits_full = 1${q}b0;" "        credits_full = 1${q}b1;" \
+    dpi_dispatch.sv 'drained_q <= !enable & !ready_q' 'drained_q <= !ready_q'
 fi
+prove m4_credits_full m4_credits_full.sby
 
 exit $status

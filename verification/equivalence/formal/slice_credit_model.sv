@@ -4,14 +4,16 @@
 // once offered is held until taken; a credit pulses in the cycle after each
 // word taken; the reset clears both. Which window completes, and when, is
 // left to the solver ('load'). m4_slice_interface.sby proves that dpi_slice
-// behaves within this model.
+// behaves within this model. The reset register is an output as well, for
+// the induction invariants of credits_miter.sv.
 module slice_credit_model (
   input  logic clk,
   input  logic core_rst_n,
   input  logic load,
   input  logic meta_ready,
   output logic meta_valid,
-  output logic win_credit
+  output logic win_credit,
+  output logic in_reset
 );
   logic rst_q, valid_q, credit_q;
 
@@ -30,4 +32,5 @@ module slice_credit_model (
 
   assign meta_valid = valid_q;
   assign win_credit = credit_q;
+  assign in_reset = rst_q;
 endmodule
