@@ -192,9 +192,11 @@ same way.
        gate enable held at 1, test enable inverted, window buffer written on
        the falling edge). Three change only which engine takes a window and
        the order of records of different windows, which the specification
-       leaves free. The lost reset of ``entry_valid_q`` and ``credits_full``
-       held at 1 stay undecided and are listed as survivors.
-     - ``make mutant-proofs`` (six proved, two undecided).
+       leaves free. ``credits_full`` held at 1 is proved equivalent by a
+       miter that assumes a credit lemma, which is proved too. The lost
+       reset of ``entry_valid_q`` stays undecided and is listed as a
+       survivor.
+     - ``make mutant-proofs`` (eight proved, one undecided).
    * - R19
      - With every byte a match and ``match_ready`` low, both engines of a
        slice fill the record queue, and a registered stall flag lets one

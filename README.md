@@ -92,8 +92,8 @@ Closed:
   balanced to the insertion that its slice's views give (review R17).
 - Record loss with both engines filling the record queue (review R19),
   found by `record_burst` and fixed in the RTL.
-- Mutant survivors (review R18): three proved equivalent by `make
-  mutant-proofs`, three left free by the specification.
+- Mutant survivors (review R18): four proved equivalent by `make
+  mutant-proofs`, three left free by the specification, one undecided.
 - Hold repair on the global routes (review R20): the buffers' places and
   area, and the measured gap between global-route and extracted hold that
   keeps the 20 ps margin.
@@ -121,9 +121,9 @@ Open, with the reason:
   the recorded setup figure. The top's `SIGNOFF PASS` comes from the full
   rerun of its sign-off on the same databases, not from one unbroken
   `make signoff`, and the next clean run must show it in one command.
-- Two mutant survivors of the top draw, the lost reset of
-  `entry_valid_q` and `credits_full` held at 1, are undecided: no test can
-  show them and their proofs did not close, so `make mutant-proofs` fails.
+- One mutant survivor of the top draw, the lost reset of `entry_valid_q`,
+  is undecided: no test can show it and its slice miter did not close in 30
+  minutes, so `make mutant-proofs` fails.
 - Inside the slice one leaf buffer behind engine 0's clock gate sees 73.4 ps
   of slew at SS (66.3 ps at TT) at its input. Every clock pin is within
   60 ps, but the slice's tree does not meet 60 ps at every pin at SS.
