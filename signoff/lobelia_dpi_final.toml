@@ -52,8 +52,9 @@ reason = "the register request and acknowledge each cross in a two-flop synchron
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.front_addr_q[*]_reg", "u_regs.front_we_q_reg", "u_regs.front_wdata_q[*]_reg", "load_field[*]_reg"]
-reason = "address, write enable, write data and the decoded field are held while the synchronized request is high"
+from = ["u_regs.front_addr_q[*]_reg", "u_regs.front_we_q_reg", "u_regs.front_wdata_q[*]_reg", "load_field[*]_reg",
+        "load_index[*]_reg"]
+reason = "address, write enable, write data and the decoded field and depth index are held while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
