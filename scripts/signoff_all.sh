@@ -81,7 +81,7 @@ stages() {
 
 # Each chain of steps leaves its result in a file, for the steps that wait
 # on it.
-CHAINS="base_slice base_top base_slice_signoff final_slice final_slice_signoff"
+CHAINS="base_slice base_top base_top_floorplan base_slice_signoff final_slice final_slice_signoff"
 for chain in $CHAINS; do rm -f "$LOG_DIR/$chain.status"; done
 
 record() {
@@ -125,11 +125,16 @@ base_slice() {
 }
 
 # The top's netlist needs no slice views, so it is synthesized beside the
-# slice. Its back end waits for the slice's abstract.
+# slice. Its back end waits for the slice's abstract, and the final top's
+# for its floorplan, whose pins it copies.
 base_top() {
-  step lobelia_dpi-synth make synth-lobelia_dpi THREADS="$THREADS" || return 1
-  passed base_slice || not_run "lobelia_dpi back end" "the base slice did not pass" || return 1
-  stages lobelia_dpi $BACK_END
+  if ! step lobelia_dpi-synth make synth-lobelia_dpi THREADS="$THREADS" || ! passed base_slice; then
+    echo fail > "$LOG_DIR/base_top_floorplan.status"
+    not_run "lobelia_dpi back end" "its synthesis or the base slice did not pass"
+    return 1
+  fi
+  record base_top_floorplan stages lobelia_dpi floorplan || return 1
+  stages lobelia_dpi ${BACK_END#floorplan }
 }
 
 base_slice_signoff() {
@@ -175,6 +180,7 @@ final_revision() {
   local rest="lobelia_dpi_final back end, sign-off and checks"
   [ "$top_netlist" -eq 0 ] || not_run "$rest" "its synthesis failed" || return 1
   passed final_slice || not_run "$rest" "the final slice did not pass" || return 1
+  passed base_top_floorplan || not_run "$rest" "the base top's floorplan, which gives its pins, did not pass" || return 1
   stages lobelia_dpi_final $BACK_END \
     || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
 

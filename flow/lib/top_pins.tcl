@@ -58,3 +58,28 @@ proc place_top_pins {} {
     -min_distance 2 -min_distance_in_tracks
   puts "pins: $count pins placed, clocks and resets at x [format %.3f $centre]"
 }
+
+# Copy every signal pin shape of another block with the same ports.
+proc copy_pins {base_block} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  foreach bterm [$block getBTerms] {
+    if {[$base_block findBTerm [$bterm getName]] eq "NULL"} { error "pins: port [$bterm getName] is not in the base" }
+  }
+  set pins 0
+  foreach base_bterm [$base_block getBTerms] {
+    set bterm [$block findBTerm [$base_bterm getName]]
+    if {$bterm eq "NULL"} { error "pins: base port [$base_bterm getName] is not in this netlist" }
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach base_bpin [$base_bterm getBPins] {
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [$base_bpin getBoxes] {
+        odb::dbBox_create $bpin [$tech findLayer [[$box getTechLayer] getName]] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      $bpin setPlacementStatus [$base_bpin getPlacementStatus]
+      incr pins
+    }
+  }
+  puts "pins: $pins pins placed as in the base"
+}

@@ -144,7 +144,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/lobelia_dpi/pdn.tcl
 
 # pins
-place_top_pins
+# The final revision keeps the base's pins, which the pin placer would move
+# with the netlist, so they are copied from the base's floorplan.
+if {[info exists pins_database]} {
+  set base [odb::dbDatabase_create]
+  odb::read_db $base $pins_database
+  set base_block [[$base getChip] getBlock]
+  copy_pins $base_block
+  puts "floorplan: pins copied from $pins_database"
+} else {
+  place_top_pins
+}
 
 # checks and picture
 check_supplies {VDD VSS} floorplan

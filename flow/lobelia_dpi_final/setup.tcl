@@ -1,7 +1,8 @@
 # lobelia_dpi final revision settings
 
-# The die, pins, grid and slice array are the base's, from the same
-# settings. The slice is the final revision's, whose views make names in
-# SLICE_ABSTRACT.
+# The die, grid and slice array are the base's, from the same settings,
+# and the pins are copied from the base's floorplan. The slice is the final
+# revision's, whose views make names in SLICE_ABSTRACT.
 source flow/lobelia_dpi/setup.tcl
+set pins_database build/lobelia_dpi/2_floorplan.odb
 set slice_gds build/dpi_slice_final/6_final.gds
