@@ -279,12 +279,20 @@ views are enough.
 Open points
 -----------
 
-The base revision is signed off at both levels (run ``base_signoff``),
-with these points open:
+The figures on this page come from run ``base_signoff``, in which the base
+revision was signed off at both levels. Run ``build_1_0`` rebuilt both
+revisions from a clean checkout. Its figures are close to these (block
+setup +41.9 ps at SS, IR sum 1.842% on VDD and 1.589% on VSS, slice clock pins 214.5 to
+218.9 ps at SS) and are given in its record, with these points open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* Inside the slice one leaf buffer of the clock tree sees 73.4 ps of slew at
-  its input at SS. Every clock pin is within 60 ps.
-* The final revision's top is not built to the end, so none of its figures
-  is measured yet.
+* One buffer input in the top's clock tree sees 61.7 ps of slew at SS in
+  the base revision and 65.4 ps in the final revision. Every clock pin is
+  within 60 ps, and the slices' trees are within 50 ps at every pin.
+* The final revision's top passed every check of its timing, layout and
+  decks in ``build_1_0`` (setup +39.1 ps at SS, hold +4.2 ps at FF,
+  478.8 mW, IR sum 1.845% on VDD and 1.591% on VSS), but its pins were not
+  the base's. Do not use the final top's views from that build for chip
+  integration. Its floorplan now copies the base's pins, and its views will
+  be written again from the rebuilt top.

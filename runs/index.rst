@@ -156,6 +156,17 @@ estimate.
      - 0
      - 0 judged (36 of 156 windows)
      - 69.1% of the slice core, 29,610 cells
+   * - ``build_1_0``
+     - eccf06d
+     - clean build of both revisions, sign-off by hand with ``--record``:
+       both slices PASS, base top PASS, final top FAIL
+       (``crossings``, ``frozen`` pins)
+     - +150.5 and +122.6 slices, +41.9 and +39.1 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +3.7 and +4.2 tops (FF)
+     - 0
+     - 0 judged
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
 
 Sizing
 ------
