@@ -14,7 +14,7 @@ SLICE_INSERTION = 350.0
 SLICE_SKEW = 80.0
 
 # signoff's clock slew limit at a clock pin, which the trees are built to
-# meet at every corner
+# meet at every corner, at their own buffers too
 CLOCK_SLEW = 60.0
 
 
@@ -115,14 +115,11 @@ def main():
                 continue
             for (clock, kind), values in sorted(slews.items()):
                 worst = max(values, key=values.get)
-                if kind == "sink":
-                    ok = values[worst] <= CLOCK_SLEW
-                    failed |= not ok
-                    print(f"check_clock_tree: {corner} {level} {clock} slew at clock pins: {values[worst]:.1f} ps "
-                          f"(at most {CLOCK_SLEW:g}) {'within' if ok else 'OVER'} at {worst}, {len(values)} pins")
-                else:
-                    print(f"check_clock_tree: {corner} {level} {clock} slew in the tree: {values[worst]:.1f} ps "
-                          f"at {worst}, {len(values)} pins")
+                ok = values[worst] <= CLOCK_SLEW
+                failed |= not ok
+                where = "at clock pins" if kind == "sink" else "in the tree"
+                print(f"check_clock_tree: {corner} {level} {clock} slew {where}: {values[worst]:.1f} ps "
+                      f"(at most {CLOCK_SLEW:g}) {'within' if ok else 'OVER'} at {worst}, {len(values)} pins")
 
     for corner in corners:
         # inside a slice, from its clock pin

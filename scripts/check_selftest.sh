@@ -84,7 +84,8 @@ if damage channel "$top_db" "$work/top_channel.odb"; then
     env TOP_DB="$work/top_channel.odb" $openroad_run scripts/check_channels.tcl
 fi
 
-# clock tree: placed databases without a tree, and a bank clocked late
+# clock tree: placed databases without a tree, a bank clocked late and a
+# weak tree buffer
 expect_failure clock_tree_placed "has no clock tree" \
   env SLICE_TIMING="$slice_timing" scripts/check_clock_tree.py --slice-db "$slice_placed" --top-db "$top_placed" \
   --threads "$threads" --out-dir "$work/clock_placed"
@@ -92,6 +93,12 @@ if damage clock "$slice_db" "$work/slice_clock.odb"; then
   expect_failure clock_tree_skew "ss slice: .*OVER" \
     env SLICE_TIMING="$slice_timing" scripts/check_clock_tree.py --slice-db "$work/slice_clock.odb" --top-db "$top_db" \
     --threads "$threads" --out-dir "$work/clock_skew"
+fi
+
+if damage tree_slew "$slice_db" "$work/slice_tree_slew.odb"; then
+  expect_failure clock_tree_slew "ss dpi_slice core_clk slew in the tree: .*OVER" \
+    env SLICE_TIMING="$slice_timing" scripts/check_clock_tree.py --slice-db "$work/slice_tree_slew.odb" --top-db "$top_db" \
+    --threads "$threads" --out-dir "$work/clock_tree_slew"
 fi
 
 # ir sum: a slice report over its share, and a missing report

@@ -81,7 +81,7 @@ stages() {
 
 # Each chain of steps leaves its result in a file, for the steps that wait
 # on it.
-CHAINS="base_slice base_top base_top_floorplan base_slice_signoff final_slice final_slice_signoff"
+CHAINS="base_slice base_top base_top_pins base_slice_signoff final_slice final_slice_signoff"
 for chain in $CHAINS; do rm -f "$LOG_DIR/$chain.status"; done
 
 record() {
@@ -126,15 +126,15 @@ base_slice() {
 
 # The top's netlist needs no slice views, so it is synthesized beside the
 # slice. Its back end waits for the slice's abstract, and the final top's
-# for its floorplan, whose pins it copies.
+# for its global placement, whose pins it copies.
 base_top() {
   if ! step lobelia_dpi-synth make synth-lobelia_dpi THREADS="$THREADS" || ! passed base_slice; then
-    echo fail > "$LOG_DIR/base_top_floorplan.status"
+    echo fail > "$LOG_DIR/base_top_pins.status"
     not_run "lobelia_dpi back end" "its synthesis or the base slice did not pass"
     return 1
   fi
-  record base_top_floorplan stages lobelia_dpi floorplan || return 1
-  stages lobelia_dpi ${BACK_END#floorplan }
+  record base_top_pins stages lobelia_dpi floorplan place-global || return 1
+  stages lobelia_dpi ${BACK_END#floorplan place-global }
 }
 
 base_slice_signoff() {
@@ -180,7 +180,7 @@ final_revision() {
   local rest="lobelia_dpi_final back end, sign-off and checks"
   [ "$top_netlist" -eq 0 ] || not_run "$rest" "its synthesis failed" || return 1
   passed final_slice || not_run "$rest" "the final slice did not pass" || return 1
-  passed base_top_floorplan || not_run "$rest" "the base top's floorplan, which gives its pins, did not pass" || return 1
+  passed base_top_pins || not_run "$rest" "the base top's global placement, which gives its pins, did not pass" || return 1
   stages lobelia_dpi_final $BACK_END \
     || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
 

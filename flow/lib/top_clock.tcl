@@ -277,3 +277,82 @@ proc report_clock_slew {ports} {
     puts [format "clock: %s slew at most %.1f ps, at %s" $port $worst $worst_pin]
   }
 }
+
+# Bring the delay chains and the branch nets of the register trees within a
+# slew target, on estimated wires, below the limit that the routed trees
+# must meet. A chain stage keeps its place at the chain's source and is
+# sized up. A tree buffer is moved to the median of its loads and, if that
+# is not enough, sized up; the inputs of moved buffers are judged in the
+# second pass. Leaf nets are the tree builder's.
+proc repair_tree_slew {roots chain_cells target sizes} {
+  set block [ord::get_db_block]
+  set repaired 0
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set chain_nets {}
+    foreach inst $chain_cells { dict set chain_nets [[$inst findITerm Y] getNet] 1 }
+    set nets [dict keys $chain_nets]
+    set queue [lmap name $roots { $block findNet $name }]
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      set branch 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+          set branch 1
+        }
+      }
+      if {$branch && ![dict exists $chain_nets $net]} { lappend nets $net }
+    }
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![is_clock_buffer $inst]} continue
+      set before [net_load_slew $net]
+      if {$before <= $target} continue
+      set master [$inst getMaster]
+      set old [$inst getLocation]
+      set place "kept"
+      if {![dict exists $chain_nets $net]} {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          lassign [iterm_centre $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set middle [expr {[llength $xs] / 2}]
+        set x [expr {[lindex $xs $middle] - [$master getWidth] / 2}]
+        set y [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set place "moved from $old to {$x $y}"
+        estimate_parasitics -placement
+      }
+      set after [net_load_slew $net]
+      set size [$master getName]
+      foreach bigger $sizes {
+        if {$after <= $target} break
+        if {[lsearch -exact $sizes $size] >= [lsearch -exact $sizes $bigger]} continue
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        set size $bigger
+        estimate_parasitics -placement
+        set after [net_load_slew $net]
+      }
+      incr repaired
+      puts [format "clock: tree net %s, %.1f ps to %.1f ps, driver %s %s, %s" \
+        [$net getName] $before $after [$inst getName] $place $size]
+    }
+  }
+  puts "clock: $repaired tree nets repaired to a slew of $target ps"
+}

@@ -223,6 +223,16 @@ for {set round 0} {$round < 3} {incr round} {
 # even out the leaves and legalize, then hold the trunk and chains in place
 # The slice clock nets are no leaves for registers.
 move_sinks_off_branches 1
+
+# The tree builder's legalization can take a chain's first stage far from
+# the rest of its chain (the base top's cfg_clk chain ended 65 um down the
+# centre channel, and its input saw 61.7 ps at SS, routed), and a branch
+# buffer can drive a spread of leaf buffers (the final top's saw 65.4 ps).
+# Nets above 45 ps on estimated wires are repaired, which read 52.4 and
+# 56.5 ps for those two.
+set chain_cells [concat {*}[dict values $chains]]
+repair_tree_slew $roots $chain_cells 45 \
+  {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 detailed_placement
 foreach name $trunk_cells { [$block findInst $name] setPlacementStatus FIRM }
 dict for {key chain} $chains {

@@ -145,7 +145,8 @@ source flow/lobelia_dpi/pdn.tcl
 
 # pins
 # The final revision keeps the base's pins, which the pin placer would move
-# with the netlist, so they are copied from the base's floorplan.
+# with the netlist, so they are copied from the base's global placement,
+# and the placement stage leaves them there.
 if {[info exists pins_database]} {
   set base [odb::dbDatabase_create]
   odb::read_db $base $pins_database

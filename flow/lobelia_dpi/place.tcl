@@ -18,8 +18,14 @@ if {$step eq "global"} {
   buffer_ports
 
   # place the cells, then the pins beside the cells they serve
-  global_placement -skip_io -density $place_density
-  place_top_pins
+  # The final revision keeps the pins that its floorplan copied from the
+  # base.
+  if {[info exists pins_database]} {
+    puts "pins: kept as copied from $pins_database"
+  } else {
+    global_placement -skip_io -density $place_density
+    place_top_pins
+  }
 
   # place for timing and routability
   global_placement -timing_driven -routability_driven -density $place_density

@@ -160,7 +160,7 @@ $(eval $(call top_rules,lobelia_dpi))
 lobelia_dpi_final_JSON := $(BUILD)/final/design.json
 lobelia_dpi_final_SOURCES := $(BUILD)/final/design.json
 lobelia_dpi_final_SETUP := flow/lobelia_dpi_final/setup.tcl flow/lobelia_dpi/setup.tcl constraints/lobelia_dpi.func.sdc \
-  $(BUILD)/lobelia_dpi/2_floorplan.odb
+  $(BUILD)/lobelia_dpi/3_1_place_global.odb
 lobelia_dpi_final_SLICE_ABSTRACT := $(BUILD)/dpi_slice_final/abstract
 lobelia_dpi_final_SLICE_GDS := $(BUILD)/dpi_slice_final/6_final.gds
 $(eval $(call top_rules,lobelia_dpi_final))

@@ -93,6 +93,33 @@ proc delay_bank_clock {} {
   puts "damage: eight buffers ahead of [$bank getName]/clk"
 }
 
+# Swap the driver of the clock net with the most clock buffers on it for
+# the weakest buffer, which slows the edge at those buffers' inputs.
+proc weaken_tree_buffer {} {
+  set best NULL
+  set best_count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set count 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [$master getName]]} { set driver [$iterm getInst] }
+      } elseif {[string match BUF* [$master getName]]} {
+        incr count
+      }
+    }
+    if {$driver ne "NULL" && $count > $best_count} {
+      set best $driver
+      set best_count $count
+    }
+  }
+  if {$best eq "NULL"} { fail "no clock buffer drives clock buffers" }
+  $best swapMaster [$::db findMaster BUFx2_ASAP7_75t_R]
+  puts "damage: [$best getName] drives $best_count clock buffers as BUFx2"
+}
+
 # Open one pin of the scan flop in the middle of the slice's list: SI cuts
 # a chain, SE leaves the flop taking D while the chain shifts.
 proc open_scan_pin {pin} {
@@ -111,6 +138,7 @@ switch $damage {
   macros { add_banks }
   channel { move_slice }
   clock { delay_bank_clock }
+  tree_slew { weaken_tree_buffer }
   scan { open_scan_pin SI }
   scan_enable { open_scan_pin SE }
   default { fail "unknown damage $damage" }
