@@ -5,9 +5,12 @@
 hierarchy -check
 proc
 flatten
+# Expose the read data before any optimization. After opt_clean the read
+# data is only an alias of the net that the design reads, and the new port
+# would drive nothing, which leaves that net at zero.
+expose -input w:*.shared_rd
 opt_clean
 formalff -declockgate
 setundef -zero -init
-expose -input w:*.shared_rd
 expose w:*.obligation
 opt_clean
