@@ -153,21 +153,31 @@ prove m4_credits_full m4_credits_full.sby
 
 # Survivor 3: the lost reset of entry_valid_q in engine 1 of a slice. The
 # mutation goes behind a parameter that only engine 1 sets, because both
-# engines are instances of one module.
+# engines are instances of one module. The self-test is a bounded check, as
+# for the lemma of survivor 4.
 engine_one=(dpi_engine.sv 'module dpi_engine\n  import dpi_pkg::*;\n(' \
   "module dpi_engine\n  import dpi_pkg::*;\n#(parameter bit MUTATED = 1${q}b0)\n(" \
   dpi_slice.sv '    dpi_engine scan (' '    dpi_engine #(.MUTATED(engine == 1)) scan (')
+entry_lost=(dpi_engine.sv "entry_valid_q <= 1${q}b0;" "entry_valid_q <= MUTATED ? read_valid_q : 1${q}b0;")
+entry_task=proof
 copy m3_entry_reset gold
 if [ $selftest -eq 0 ]; then
-  copy m3_entry_reset gate "${engine_one[@]}" \
-    dpi_engine.sv "entry_valid_q <= 1${q}b0;" "entry_valid_q <= MUTATED ? read_valid_q : 1${q}b0;"
-  # The miter does not close yet (see doc/verification.rst), so it runs with
-  # a shorter limit and fails the check as undecided.
-  timeout_s=${MUTANT_PROOF_OPEN_TIMEOUT:-600} prove m3_entry_reset m3_entry_reset.sby
+  copy m3_entry_reset gate "${engine_one[@]}" "${entry_lost[@]}"
 else
   # a flag that the reset sets instead of clearing
+  entry_task=selftest
   copy m3_entry_reset gate "${engine_one[@]}" dpi_engine.sv "entry_valid_q <= 1${q}b0;" "entry_valid_q <= MUTATED;"
-  prove m3_entry_reset m3_entry_reset.sby
 fi
+prove m3_entry_reset m3_entry_reset.sby $entry_task
+
+# Reach each difference that the invariants of survivor 3 bound. The
+# self-test gives the covers two golden copies, in which none is reached.
+copy m3_entry_cover gold
+if [ $selftest -eq 0 ]; then
+  copy m3_entry_cover gate "${engine_one[@]}" "${entry_lost[@]}"
+else
+  copy m3_entry_cover gate "${engine_one[@]}"
+fi
+prove m3_entry_cover m3_entry_reset.sby cover
 
 exit $status
