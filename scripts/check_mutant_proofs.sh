@@ -73,6 +73,21 @@ else
 fi
 prove store_grant store_grant.sby
 
+# Survivors 1 and 5: the lemma that the slice reads a record or a finish only
+# while valid, which lets the engine miter compare them only then. Its
+# self-test is a bounded check, as for the lemma of survivor 4.
+valid_task=proof
+if [ $selftest -eq 0 ]; then
+  copy valid_reads gold
+else
+  # a slot header that takes a finish without its valid
+  valid_task=selftest
+  copy valid_reads gold dpi_window_store.sv \
+    "assign finish_hit[engine] = finish_valid[engine] && finish_slot[engine] == 3${q}(slot);" \
+    "assign finish_hit[engine] = finish_slot[engine] == 3${q}(slot);"
+fi
+prove valid_reads valid_reads.sby $valid_task
+
 copy m1_gate_enable gold
 if [ $selftest -eq 0 ]; then
   copy m1_gate_enable gate dpi_clock_gate.sv '.ENA  (enable),' ".ENA  (1${q}b1),"

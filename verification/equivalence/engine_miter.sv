@@ -1,8 +1,5 @@
-// Miter of the golden and the mutated dpi_engine, for mutants inside one
-// engine. The bank ports below are the names that formal/cut.ys exposes.
-// Both copies take the same inputs and the same read data from each
-// transition bank (formal/fakeram_256x64_cut.sv). Every output, and the pins
-// of every bank, must agree in every cycle.
+// Engine miter (m1, m5)
+
 module engine_miter (
   input  logic             clk,
   input  logic             rst,
@@ -142,10 +139,21 @@ module engine_miter (
   // port only to an engine that requests it (store_grant.sby proves this).
   always @* assume (!read_grant || gold_read_request);
 
-`ifdef SCAN_EN_LOW
-  // functional operation holds scan_en at 0 (the [[inserted]] hold)
-  always @* assume (!scan_en);
-`endif
+  // compare the handshakes, the bank pins and the outputs read without a valid
+  always @* begin
+    assert ({gold_read_request, gold_read_start, gold_read_slot, gold_read_word, gold_idle, gold_byte_value,
+             gold_record_valid, gold_finish_valid, gold_obligation}
+            == {gate_read_request, gate_read_start, gate_read_slot, gate_read_word, gate_idle, gate_byte_value,
+                gate_record_valid, gate_finish_valid, gate_obligation});
+  end
 
-  always @* assert ({gold_read_request, gold_read_start, gold_read_slot, gold_read_word, gold_idle, gold_byte_value, gold_record_valid, gold_record_data, gold_finish_valid, gold_finish_slot, gold_finish_offset, gold_finish_state, gold_finish_done, gold_obligation} == {gate_read_request, gate_read_start, gate_read_slot, gate_read_word, gate_idle, gate_byte_value, gate_record_valid, gate_record_data, gate_finish_valid, gate_finish_slot, gate_finish_offset, gate_finish_state, gate_finish_done, gate_obligation});
+  // The slice reads a record and a finish only with its valid, which
+  // valid_reads.sby proves, so these are compared only then.
+  always @* begin
+    if (gold_record_valid)
+      assert (gold_record_data == gate_record_data);
+    if (gold_finish_valid)
+      assert ({gold_finish_slot, gold_finish_offset, gold_finish_state, gold_finish_done}
+              == {gate_finish_slot, gate_finish_offset, gate_finish_state, gate_finish_done});
+  end
 endmodule
