@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R21 come from the sign-off runs of the base
+simulation was run. R15 to R24 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -194,9 +194,16 @@ same way.
        the order of records of different windows, which the specification
        leaves free. ``credits_full`` held at 1 is proved equivalent by a
        miter that assumes a credit lemma, which is proved too. The lost
-       reset of ``entry_valid_q`` stays undecided and is listed as a
-       survivor.
-     - ``make mutant-proofs`` (eight proved, one undecided).
+       reset of ``entry_valid_q`` is proved by induction over the four
+       registers that it can disturb, each bounded by a proved invariant.
+       The first miters read zeros from every bank, because the read data
+       was exposed after it had been optimized away. With real read data
+       the clock gate proofs failed on ``finish_state`` while
+       ``finish_valid`` was low, so the engine miter now compares records
+       and finishes only while valid, and a lemma proves that the slice
+       reads them only then. The test enable proof covers the RTL only,
+       where ``scan_en`` reaches nothing but the clock gates.
+     - ``make mutant-proofs`` (eleven proofs, all proved).
    * - R19
      - With every byte a match and ``match_ready`` low, both engines of a
        slice fill the record queue, and a registered stall flag lets one
@@ -229,6 +236,45 @@ same way.
        over 45 ps on estimated wires. Five branch nets were moved, and the
        skew at FF fell from 30.3 to 24.2 ps.
      - ``check-clock-tree`` in ``build_1_0``.
+   * - R22
+     - The final top's pins were placed by the pin placer from its own
+       netlist, so 402 of its 520 pin shapes stood elsewhere than in the
+       base top and the ``[frozen]`` check failed. Copying the pins from the
+       base top's floorplan was not enough, because the base top places its
+       pins again after its first global placement.
+     - serious
+     - The final top's floorplan copies every pin shape of the base top's
+       global placement, and its placement stage leaves them in place. On
+       the ``build_1_0`` netlists all 520 shapes then equal the base top's
+       routed ones.
+     - ``frozen`` of ``signoff`` on ``lobelia_dpi_final`` in
+       ``release_1_0``.
+   * - R23
+     - In each top's clock tree one buffer input was over 60 ps at SS while
+       every clock pin passed. The last stage of the ``cfg_clk`` delay chain
+       had been legalized 65 um down the centre channel from the rest of
+       its chain (61.7 ps), and in the final top one branch buffer drove 15
+       leaf buffers spread over 30 um (65.4 ps).
+     - moderate
+     - The tops' clock stage repairs every chain and branch net whose loads
+       see more than 45 ps on estimated wires. A chain stage is sized up in
+       place, and a tree buffer is moved to its loads and sized up if that
+       is not enough. The flat clock check judges every tree pin against
+       60 ps.
+     - ``check-clock-tree`` in ``release_1_0``.
+   * - R24
+     - The final top's shift hold round repaired the ``cfg_clk`` reset
+       synchronizer's input and routed its two hold buffers. On the
+       extracted wires the ``core_clk`` reset synchronizer's input then
+       missed hold by 16.1 ps at FF, and the round, which ran once, passed
+       the database on. Sign-off failed on that one endpoint.
+     - serious
+     - The hold rounds repair again from their own extraction while hold
+       misses or the router left markers, for at most three rounds, and
+       say so when hold still misses.
+     - ``slack`` of ``signoff`` on ``lobelia_dpi_final`` in
+       ``release_1_0`` (the miss), and its run record (a second round on
+       the same database).
 
 Final revision cases
 --------------------

@@ -47,11 +47,11 @@ depth registers have no reset.
 
 The final revision adds about 9% of synthesized cells to the slice, which
 takes them in the room that the base held free. With the base top, the flat
-utilization rises from 50.30% (run ``base_signoff``) to about 52.2% (run
-``dpi_slice_final``, an estimate until the final top is built). The final
-slice has +115.7 ps of setup and +4.0 ps of hold and draws 58.6 mW. The
-final top's timing, power and drop have not been measured, so use the base
-revision's figures below as a guide for it.
+utilization rises from 50.29% to 52.19% (run ``release_1_0``). The final
+slice has +122.6 ps of setup and +6.2 ps of hold and draws 58.5 mW, and the
+final block draws 478.7 mW. The figures below are the base revision's, and
+the final revision's are within a few percent of them (its run record
+gives both).
 
 Placement and supplies
 ----------------------
@@ -80,17 +80,17 @@ given to the slices and 2% to the top level.
    ================================= ============= ============= =========================
    Figure                            VDD           VSS           Run
    ================================= ============= ============= =========================
-   Drop in a slice                   0.93%         0.90%         ``base_signoff``
-   Drop in the top level             0.91%         0.69%         ``base_signoff``
-   Sum of the two levels             1.84%         1.59%         ``base_signoff``
-   Power of one slice                58.3 mW                     ``base_signoff``
-   Power of the block                476.5 mW                    ``base_signoff``
+   Drop in a slice                   0.93%         0.90%         ``release_1_0``
+   Drop in the top level             0.91%         0.69%         ``release_1_0``
+   Sum of the two levels             1.84%         1.59%         ``release_1_0``
+   Power of one slice                58.3 mW                     ``release_1_0``
+   Power of the block                476.5 mW                    ``release_1_0``
    ================================= ============= ============= =========================
 
 Power is measured on the testbench's sustained workload at 900 MHz, and the
 block's figure counts each slice at the power of the slice's own run. The
-top-level drop peaks at a clock buffer in the spine (7.9 mV on VSS), and
-every slice sees 6.4 mV on VDD and 4.8 mV on VSS.
+top-level drop peaks at the slices' supply pins, with 6.4 mV on VDD at
+``u_slice_1`` and 4.8 mV on VSS at ``u_slice_7``.
 
 Clocks and port timing
 ----------------------
@@ -106,15 +106,16 @@ insertion below.
    ======================================= ================= ================= =========================
    Sinks                                   SS                FF                Run
    ======================================= ================= ================= =========================
-   The eight slice clock pins              223.6 to 227.5 ps 145.1 to 149.1 ps ``base_signoff``
-   Top-level ``core_clk`` registers        404.6 to 438.9 ps 251.1 to 272.2 ps ``base_signoff``
-   ``cfg_clk`` registers, mean             432.0 ps          255.5 ps          ``base_signoff``
-   Every ``core_clk`` sink, timed flat     398.6 to 438.9 ps 245.0 to 272.6 ps ``base_signoff``
+   The eight slice clock pins              213.9 to 215.7 ps 136.2 to 139.0 ps ``release_1_0``
+   Top-level ``core_clk`` registers        390.2 to 435.8 ps 238.4 to 267.6 ps ``release_1_0``
+   ``cfg_clk`` registers                   436.9 to 471.1 ps 261.2 to 282.5 ps ``release_1_0``
+   Every ``core_clk`` sink, timed flat     390.2 to 435.8 ps 236.3 to 267.6 ps ``release_1_0``
    ======================================= ================= ================= =========================
 
 The limits are 595 ps of insertion and 100 ps of skew over the block. The
-flat figure, with 40.3 ps of spread at SS, comes from the clock check over
-both levels in that run. The Liberty views carry the insertion of each clock pin
+flat figure, with 45.6 ps of spread at SS, comes from the clock check over
+both levels in that run, and the ``cfg_clk`` figures from the flow's final
+clock report. The Liberty views carry the insertion of each clock pin
 as its clock tree path arcs.
 
 Every port budget counts from the clock edge at one reference register of
@@ -141,12 +142,12 @@ The reset pins have no budget, because each reset is synchronized inside the
 block. In function, ``scan_en`` and ``scan_mode`` are held at 0 and the scan
 data pins are static.
 
-With these budgets the base revision has +36.2 ps of setup at SS, and
-+34.3 ps (SS) and +10.0 ps (FF) of hold in function (run
-``base_signoff``). In shift its hold is +10.2 ps at SS and +8.8 ps at FF, so
+With these budgets the base revision has +52.0 ps of setup at SS, and
++30.4 ps (SS) and +8.1 ps (FF) of hold in function (run
+``release_1_0``). In shift its hold is +10.4 ps at SS and +3.8 ps at FF, so
 the scan inputs must not change before the clock edge at the reference
-register. The flat timing of both levels in the same run gives +36.0 ps of
-setup at SS and +3.9 ps of hold at FF.
+register. The flat timing of both levels in the same run gives +55.2 ps of
+setup at SS and +3.8 ps of hold at FF.
 
 Resets
 ------
@@ -194,8 +195,9 @@ Chains            Clock        Flops
 18                ``cfg_clk``  top-level register front end
 ================= ============ =====================================================
 
-The chains hold 32,614 flops in all, which the scan shift simulation of run
-``base_signoff`` shifted through on the final netlists. Each chain
+The chains hold 32,614 flops in all (35,886 in the final revision), which
+the scan shift simulation of run ``release_1_0`` shifted through on the
+final netlists of both revisions. Each chain
 holds flops of one clock domain, so no lockup latch is needed. Set
 ``scan_mode`` to 1 for test, which passes the reset pins straight through
 the synchronizers, and ``scan_en`` to 1 to shift. In function both are 0.
@@ -279,20 +281,16 @@ views are enough.
 Open points
 -----------
 
-The figures on this page come from run ``base_signoff``, in which the base
-revision was signed off at both levels. Run ``build_1_0`` rebuilt both
-revisions from a clean checkout. Its figures are close to these (block
-setup +41.9 ps at SS, IR sum 1.842% on VDD and 1.589% on VSS, slice clock pins 214.5 to
-218.9 ps at SS) and are given in its record, with these points open:
+The figures on this page come from run ``release_1_0``, the release 1.0
+build of commit d71cc47, in which both revisions were rebuilt from a clean
+checkout. These points are open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* One buffer input in the top's clock tree sees 61.7 ps of slew at SS in
-  the base revision and 65.4 ps in the final revision. Every clock pin is
-  within 60 ps, and the slices' trees are within 50 ps at every pin.
-* The final revision's top passed every check of its timing, layout and
-  decks in ``build_1_0`` (setup +39.1 ps at SS, hold +4.2 ps at FF,
-  478.8 mW, IR sum 1.845% on VDD and 1.591% on VSS), but its pins were not
-  the base's. Do not use the final top's views from that build for chip
-  integration. Its floorplan now copies the base's pins, and its views will
-  be written again from the rebuilt top.
+* The final top missed hold in scan shift at one endpoint in that build,
+  the reset input ``core_rst_n`` to ``u_core_reset.sync.stage[0]_reg/D``
+  (-16.1 ps at FF, -12.1 ps at SS), and passed every other check, its pins
+  and outline against the base included. Its views from that build carry
+  that miss. The hold rounds now repeat while hold misses on the extracted
+  wires, and the final top's views will be written again from the next
+  clean build.

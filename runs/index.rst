@@ -167,6 +167,17 @@ estimate.
      - 0
      - 0 judged
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``release_1_0``
+     - d71cc47
+     - release 1.0, one clean ``make signoff RELEASE=1``: both slices
+       and the base top PASS, final top FAIL (``slack``, one hold
+       endpoint in shift)
+     - +150.5 and +122.6 slices, +52.0 and +23.8 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +3.8 and -16.1 tops (FF)
+     - 0
+     - 0 judged
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
 
 Sizing
 ------

@@ -20,89 +20,95 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.0 is not made yet. Run [build_1_0](runs/build_1_0.rst) rebuilt
-both revisions at both levels from one clean checkout of commit eccf06d,
-and its figures are recorded in `runs/signoff.csv` for the release to be
-compared with. Its `make signoff` asked for `--release` and `--record`
-together, which `signoff run` refuses, so each level's sign-off and the own
-checks were run by hand on that build. The tops' hold rounds were run again
-after a router stop (DRT-1231) was handled (commits e63d8eb and 7817b0d).
+Release 1.0 is commit d71cc47. Run [release_1_0](runs/release_1_0.rst)
+rebuilt both revisions at both levels from one clean checkout of that
+commit with `make signoff RELEASE=1`, and ran `signoff run --release` on all
+four configurations and every own check of both revisions:
 
-- `dpi_slice`: `SIGNOFF PASS` (build_1_0).
-- `dpi_slice_final`: `SIGNOFF PASS`, with its `[frozen]` outline, pins and
-  pin order (build_1_0).
-- `lobelia_dpi`: `SIGNOFF PASS` (build_1_0).
-- `lobelia_dpi_final`: `SIGNOFF FAIL` on `crossings` and `frozen`, every
-  other check passing. The crossing entry for the depth index register was
-  missing and is now listed (commit da6e4c2, rechecked PASS on the same
-  build). The pins were placed by the pin placer and 402 of them differ from
-  the base's. The floorplan now copies the base top's pins (commit c42b2f8),
-  and the final top has not been rebuilt with it.
+- `dpi_slice`: `SIGNOFF PASS`, signed off.
+- `dpi_slice_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
+  pin order, signed off.
+- `lobelia_dpi`: `SIGNOFF PASS`, signed off. The base revision is signed
+  off at both levels.
+- `lobelia_dpi_final`: `SIGNOFF FAIL`, not signed off. One endpoint missed
+  hold in scan shift, the reset input `core_rst_n` to
+  `u_core_reset.sync.stage[0]_reg/D` (-16.1 ps at FF, -12.1 ps at SS and
+  TT). Every other check passed, its `[frozen]` pins, pin order and outline
+  against the base top included.
 
-The release is the next clean `make signoff RELEASE=1`, after the final top
-has been rebuilt with the base's pins.
+The final top's shift hold round repaired another endpoint, routed its two
+hold buffers, and then read that miss on the extracted wires, which it
+passed on. The rounds now repeat while hold misses (commit 938fa97).
+Tried on the release build's database, the next round brought that endpoint
+to +15.0 ps at SS and -7.5 ps at FF, and a further round had not ended when
+this page was written.
+The final revision is therefore not signed off at its top level, and the
+miss stands in `signoff/pending`. The base revision's views and the final
+slice's are released. All figures below are from `release_1_0` unless
+noted.
 
-| Target | Limit | Base revision (build_1_0) | Final revision (build_1_0) |
+| Target | Limit | Base revision (release_1_0) | Final revision (release_1_0) |
 |---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
 | Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps |
 | Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps |
-| Setup of the top, extracted, SS | no negative slack | +41.9 ps | +39.1 ps |
-| Hold of the top, extracted, FF | no negative slack | `func` +9.7 ps, `shift` +3.7 ps | `func` +8.2 ps, `shift` +4.2 ps |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +42.6 ps SS, hold +3.8 ps TT | setup +49.1 ps SS, hold +4.2 ps FF |
+| Setup of the top, extracted, SS | no negative slack | +52.0 ps | +23.8 ps |
+| Hold of the top, extracted | no negative slack | `func` +8.1 ps FF, `shift` +3.8 ps FF | `func` +6.0 ps FF, `shift` -16.1 ps FF (miss) |
+| Flat timing, both modes, SS, TT, FF | no negative slack | setup +55.2 ps SS, hold +3.8 ps FF | setup +20.1 ps SS, hold -17.8 ps SS in shift (miss) |
 | Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps | 214.5 to 218.9 ps | 217.2 to 226.3 ps |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 438.3 ps and 47.6 ps | 480.4 ps and 61.4 ps |
-| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 30.9 ps |
-| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 61.7 ps (miss) | slice 49.1 ps, top 65.4 ps (miss) |
-| SLVT share | at most 28% | 8.29% flat | 7.11% flat |
+| Port to the eight slice clock pins, SS | 230 ps, within 10 ps | 213.9 to 215.7 ps | 211.0 to 220.0 ps |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 435.8 ps and 45.6 ps | 467.6 ps and 54.8 ps |
+| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 31.2 ps |
+| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 47.7 ps | slice 49.1 ps, top 49.6 ps |
+| SLVT share | at most 28% | 8.29% flat | 7.10% flat |
 | Flat utilization | 50% base, about 54% final | 50.29% | 52.19% |
 | Channels between slices | at most 12 um | 11.88 um | 11.88 um |
-| Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice PASS; top outline PASS, pins miss (402 moved) |
+| Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change |
 | Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% |
 | DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,274 flat | 29,090 a slice, 260,238 flat |
-| Power, sign-off workload | none | 476.5 mW | 478.8 mW |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,219 flat | 29,090 a slice, 260,350 flat |
+| Power, sign-off workload | none | 476.5 mW | 478.7 mW |
 | Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
+| Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% |
 
 DRC is judged on the windows that sign-off draws (337 of 1,682 at a top, 36
 of 156 in a slice), and the other windows were not checked.
 
 Closed:
 
-- The specification with the review's findings R1 to R21 and their tests or
+- The specification with the review's findings R1 to R24 and their tests or
   runs, the reference model, the full-size RTL and the self-checking
   testbench (twelve runs), constraints for both levels and both modes.
-- Both revisions rebuilt at every level from one clean checkout
-  (`build_1_0`), with their figures recorded.
-- The slices' clock trees meet 60 ps at every pin at SS (review R21), and
-  every clock pin of both levels is within 60 ps at SS, TT and FF.
-- The final revision's RTL drop as a patch set, with its bench (every test
-  passing), its slice signed off in the base slice's outline and pins, and
-  its top passing every check of its function, timing, layout and decks.
-- Mutant survivors (review R18): four proved equivalent by
-  `make mutant-proofs` (eight proofs), three left free by the
-  specification.
+- Release 1.0 (run `release_1_0`): both revisions rebuilt at every level
+  from one clean checkout with `make signoff RELEASE=1`, the base revision
+  signed off at both levels and the final slice signed off in the base
+  slice's outline and pins.
+- The final top's pins, pin order and outline equal the base top's
+  (review R22), and every clock tree pin of both levels and both revisions
+  is within 60 ps at SS, TT and FF (review R23).
+- Mutant survivors (review R18): every survivor of both draws is proved
+  equivalent by `make mutant-proofs` (eleven proofs, all proved in 34
+  minutes on commit 1403563, each seen to fail on a bad input in its
+  self-test), or changes only what the specification leaves free. The
+  proofs came after the release commit, and `make signoff` does not run
+  them.
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF for each corner and SDC for each mode of each level and revision
-  (run `build_1_0`, 19 min 20 s, every view of both revisions).
+  SPEF for each corner and SDC for each mode of each level and revision,
+  run on the release build for both revisions.
 
-Open, with the reason (each also in `signoff/pending`):
+Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- Release 1.0 has not been made.
-- The final top's pins: the fix is in its floorplan and has not been built.
-- One buffer input in each top's clock tree is over 60 ps at SS (base
-  top 61.7 ps in the `cfg_clk` tree, final top 65.4 ps in the `core_clk`
-  tree). Every clock pin is within 60 ps.
-- The lost reset of `entry_valid_q` in the top's mutant draw is undecided:
-  no test can show it and its slice miter did not close in 30 minutes, so
-  `make mutant-proofs` fails.
-- The byte loop of the final slice is 2.1 ps longer than the base's in this
-  build (420.5 against 418.4 ps), with the same gates on it.
-- The integration notes still quote the figures of run `base_signoff`.
+- The final top is not signed off. Its one hold miss in shift (above), which
+  the final pair's flat timing finds too, is to be mended by the repeated
+  hold rounds of commit 938fa97, which no clean build has run yet.
+- The test enable survivor (review R18) is proved on the RTL only, where
+  `scan_en` reaches nothing but the clock gates. In the netlist the gate's
+  test enable also drives shift, which the scan shift simulation covers
+  but no equivalence proof does.
+- The byte loop of the final slice is 2.1 ps longer than the base's (420.5
+  against 418.4 ps), with the same gates on it.
 
 ## RTL freeze
 
@@ -122,7 +128,7 @@ routed slice and the top after its clock tree (`check-utilization`), are:
 At 50% the core needs 157,150 um2. With width twice height and the top's
 core inset of 3.78 um, that is a die of about 572 by 286 um. The final
 revision's 8% more logic then gives about 51.5%. The top is laid out in
-this die, and the final pair measures 52.19% (`check-utilization`, run `build_1_0`).
+this die, and the final pair measures 52.19% (`check-utilization`, run `release_1_0`).
 
 ## Tools
 
@@ -163,8 +169,8 @@ own checks on each: the four-state simulation, SLVT share, flat utilization,
 channel widths, flat clock insertion and skew, the sum of IR drop, the scan
 shift simulation, flat timing, and the self-tests that show each of them
 failing on a bad input. The final slice's floorplan reads the base slice's
-routed database, and the final top's floorplan copies the base top's pins,
-so each waits for its base. With `make signoff RELEASE=1` every
+routed database, and the final top's floorplan copies the pins of the base
+top's global placement, so each waits for its base. With `make signoff RELEASE=1` every
 `signoff run` applies the release bars and compares its figures with
 `runs/signoff.csv`. `make signoff RECORD=1` writes that file instead, and
 the two cannot be combined. The whole command takes five to six hours at 8
