@@ -100,22 +100,22 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sig
 # hold repair on the routed top, a round for each mode
 $$($(1)_DIR)/5_2_hold_shift.sig: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call signature,$$($(1)_DIR)/5_route.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
-	  constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))
+	  flow/lobelia_dpi/hold_rounds.sh constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_2_hold_shift.odb: $$($(1)_DIR)/5_2_hold_shift.sig
 	@echo "hold repair, shift: $(1), log in $$(@D)/logs/5_2_hold_shift.log"
-	$$($(1)_ENV) ECO_MODE=shift ECO_STAGE=5_2_hold_shift ECO_IN=$$(@D)/5_route.odb ECO_SPEF=$$(@D)/5_route.spef \
-	  ECO_MARKERS=$$(@D)/reports/5_route_drc.rpt \
-	  $$(OPENROAD) flow/lobelia_dpi/hold_eco.tcl > $$(@D)/logs/5_2_hold_shift.log 2>&1 \
+	$$($(1)_ENV) ECO_MODE=shift OPENROAD="$$(OPENROAD)" flow/lobelia_dpi/hold_rounds.sh 5_2_hold_shift \
+	  $$(@D)/5_route.odb $$(@D)/5_route.spef $$(@D)/reports/5_route_drc.rpt > $$(@D)/logs/5_2_hold_shift.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_2_hold_shift.log | tail -20; exit 1; }
 	@grep '^timing:\|^eco:\|DRT-0199' $$(@D)/logs/5_2_hold_shift.log
 
 $$($(1)_DIR)/5_3_hold_func.sig: $$($(1)_DIR)/5_2_hold_shift.odb FORCE
-	$$(call signature,$$($(1)_DIR)/5_2_hold_shift.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl,$$(OPENROAD_VERSION))
+	$$(call signature,$$($(1)_DIR)/5_2_hold_shift.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
+	  flow/lobelia_dpi/hold_rounds.sh,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_3_hold_func.odb: $$($(1)_DIR)/5_3_hold_func.sig
 	@echo "hold repair, func: $(1), log in $$(@D)/logs/5_3_hold_func.log"
-	$$($(1)_ENV) ECO_MODE=func ECO_STAGE=5_3_hold_func ECO_IN=$$(@D)/5_2_hold_shift.odb ECO_SPEF=$$(@D)/5_2_hold_shift.spef \
-	  ECO_MARKERS=$$(@D)/reports/5_2_hold_shift_drc.rpt \
-	  $$(OPENROAD) flow/lobelia_dpi/hold_eco.tcl > $$(@D)/logs/5_3_hold_func.log 2>&1 \
+	$$($(1)_ENV) ECO_MODE=func OPENROAD="$$(OPENROAD)" flow/lobelia_dpi/hold_rounds.sh 5_3_hold_func \
+	  $$(@D)/5_2_hold_shift.odb $$(@D)/5_2_hold_shift.spef $$(@D)/reports/5_2_hold_shift_drc.rpt \
+	  > $$(@D)/logs/5_3_hold_func.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_3_hold_func.log | tail -20; exit 1; }
 	@grep '^timing:\|^eco:\|DRT-0199' $$(@D)/logs/5_3_hold_func.log
 
