@@ -270,7 +270,7 @@ same way.
        the database on. Sign-off failed on that one endpoint.
      - serious
      - The hold rounds repair again from their own extraction while hold
-       misses or the router left markers, for at most three rounds, and
+       misses, for at most three rounds, each in a session of its own, and
        say so when hold still misses.
      - ``slack`` of ``signoff`` on ``lobelia_dpi_final`` in
        ``release_1_0`` (the miss), and its run record (a second round on

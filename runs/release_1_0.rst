@@ -115,7 +115,7 @@ and on its own extraction then read -16.1 ps (SS) and -19.3 ps (FF) at the
 The func round, which only judges the function mode, found nothing to do.
 The base top's shift round did the same with the opposite outcome (-10.5 ps
 before, +3.8 ps after). The hold rounds now repeat from their own
-extraction while hold misses, for at most three rounds (commit 938fa97,
+extraction while hold misses, for at most three rounds (commits 938fa97 and 307b26b,
 review R24).
 
 The new loop was tried on the release build's database after its shift
@@ -128,9 +128,15 @@ and after routing and extraction read::
     timing: ff setup wns 5644.5 ps, tns 0.0 ps, hold wns -7.5 ps, tns -7.5 ps
 
 So the routed delay of a new hold buffer's wires still differs from the
-estimate by about 12 ps at FF, and the loop started a further round. That
-round had not ended when this record was written, so the fix is not shown
-to close the miss, and the final top is not signed off.
+estimate by about 12 ps at FF, and the loop started a further round. In
+the same session that round then spent over 12 minutes single-threaded in
+``remove_fillers`` (the detailed router's database callbacks stay
+registered once a session has routed, and every filler's removal calls
+them), and it was stopped. Each further round now runs in a fresh session
+from the last round's database, SPEF and marker report (commit 307b26b).
+That form was started on the same database and had not ended when this
+record was written, so the fix is not shown to close the miss, and the
+final top is not signed off.
 
 Worst paths
 -----------

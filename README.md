@@ -38,10 +38,10 @@ four configurations and every own check of both revisions:
 
 The final top's shift hold round repaired another endpoint, routed its two
 hold buffers, and then read that miss on the extracted wires, which it
-passed on. The rounds now repeat while hold misses (commit 938fa97).
+passed on. The rounds now repeat while hold misses (commits 938fa97 and 307b26b).
 Tried on the release build's database, the next round brought that endpoint
-to +15.0 ps at SS and -7.5 ps at FF, and a further round had not ended when
-this page was written.
+to +15.0 ps at SS and -7.5 ps at FF. A further round, in a session of its
+own, had not ended when this page was written.
 The final revision is therefore not signed off at its top level, and the
 miss stands in `signoff/pending`. The base revision's views and the final
 slice's are released. All figures below are from `release_1_0` unless
@@ -102,7 +102,7 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
 
 - The final top is not signed off. Its one hold miss in shift (above), which
   the final pair's flat timing finds too, is to be mended by the repeated
-  hold rounds of commit 938fa97, which no clean build has run yet.
+  hold rounds of commits 938fa97 and 307b26b, which no clean build has run yet.
 - The test enable survivor (review R18) is proved on the RTL only, where
   `scan_en` reaches nothing but the clock gates. In the netlist the gate's
   test enable also drives shift, which the scan shift simulation covers
