@@ -111,12 +111,21 @@ database_checks() {
 }
 
 # checks that read the sign-off runs' reports and parasitics
+# The self-test damages copies of its own, so the final revision's, which
+# ends the run, goes beside flat timing. The base's run while the final
+# top signs off, and stay in order to leave it the cores.
 signoff_checks() {
   local suffix=$1
+  local selftest=
   step "check-ir-sum$suffix" make "check-ir-sum$suffix"
+  if [ -n "$suffix" ]; then
+    step "check-selftest$suffix" make "check-selftest$suffix" &
+    selftest=$!
+  fi
   step "flat-timing$suffix" make "flat-timing$suffix"
-  step "check-selftest$suffix" make "check-selftest$suffix"
+  [ -n "$suffix" ] || step "check-selftest$suffix" make "check-selftest$suffix"
   step "flat-timing-fails$suffix" make "flat-timing-fails$suffix"
+  [ -z "$selftest" ] || wait "$selftest"
 }
 
 # base slice
@@ -184,14 +193,18 @@ final_revision() {
   stages lobelia_dpi_final $BACK_END \
     || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
 
-  # The final top's sign-off starts from the base top's routed database.
+  # The checks that read only the final databases run beside the final
+  # top's sign-off, which starts from the base top's routed database.
+  local checks
+  database_checks -final &
+  checks=$!
   passed final_slice_signoff
   if passed base_top; then
     step lobelia_dpi_final-signoff signoff_full signoff/lobelia_dpi_final.toml "$LAST_SIGNOFF_JOBS"
   else
     not_run lobelia_dpi_final-signoff "the base top did not pass"
   fi
-  database_checks -final
+  wait "$checks"
   signoff_checks -final
 }
 

@@ -2,6 +2,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/route.tcl
+source flow/lib/hold_wires.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set ::clock_tree_built 1
@@ -112,22 +113,38 @@ global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the round did not touch. Unroute that net too and route again.
-for {set attempt 1} {1} {incr attempt} {
-  set stopped [catch {
-    tee -variable route_log [list detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 12 -verbose 1]
-  } message]
-  if {!$stopped} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 5} { error $message }
-  foreach {- pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco: routing stopped at $pin without an access point, net [$net getName] unrouted"
-  }
+# Route the nets that the round unrouted or made, and only those, in a
+# session of its own that holds every other routed net (flow/lib/eco_route.tcl),
+# so that the router leaves the clock tree and the neighbours as they are.
+set to_route {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  lappend to_route [$net getName]
+}
+set eco_dir $build_dir/eco/$stage
+file delete -force $eco_dir
+file mkdir $eco_dir
+set handle [open $eco_dir/nets.txt w]
+puts $handle [join $to_route "\n"]
+close $handle
+write_def $eco_dir/in.def
+set ::env(ECO_DEF_IN) $eco_dir/in.def
+set ::env(ECO_NETS) $eco_dir/nets.txt
+set ::env(ECO_DEF_OUT) $eco_dir/out.def
+set ::env(ECO_DRC) $report_dir/${stage}_drc.rpt
+puts "eco: $mode, [llength $to_route] nets to route, log in $eco_dir/route.log"
+if {[llength $to_route]} {
+  exec {*}$::env(OPENROAD) flow/lib/eco_route.tcl > $eco_dir/route.log 2>@1
+  set handle [open $eco_dir/route.log]
+  set violations [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+  close $handle
+  set left [lindex $violations end]
+  puts "eco: $mode, routed in [expr {[llength $violations] / 2}] passes, $left violations left"
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  exec $python flow/lib/def_wires.py $eco_dir/out.def $eco_dir/nets.txt $eco_dir/wires.txt
+  apply_def_wires $block $eco_dir/wires.txt
+  file delete $eco_dir/in.def $eco_dir/out.def
 }
 write_stage $build_dir/$stage.odb
 
@@ -137,7 +154,12 @@ write_stage $build_dir/$stage.odb
 annotate_routed_parasitics $build_dir/$stage.spef {ss ff}
 set slack [report_corner_slack {ss ff}]
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
-if {$hold_worst < 0.0} {
+if {[info exists left] && $left ne "" && $left > 0} {
+  set handle [open $again w]
+  puts $handle "$left violations"
+  close $handle
+  puts "eco: $mode, $left routing violations after round $round, another round follows"
+} elseif {$hold_worst < 0.0} {
   set handle [open $again w]
   puts $handle $hold_worst
   close $handle

@@ -98,22 +98,25 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sig
 	@grep '^timing:\|^clock: \(ss\|ff\) [0-9s]\|DRT-0199' $$(@D)/logs/5_route.log
 
 # hold repair on the routed top, a round for each mode
+# The round routes its changes in a session of its own that holds every
+# other wire (flow/lib/eco_route.tcl).
+ECO_ROUTE_FILES := flow/lib/hold_wires.tcl flow/lib/eco_route.tcl flow/lib/def_wires.py
 $$($(1)_DIR)/5_2_hold_shift.sig: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call signature,$$($(1)_DIR)/5_route.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
-	  flow/lobelia_dpi/hold_rounds.sh constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))
+	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES) constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_2_hold_shift.odb: $$($(1)_DIR)/5_2_hold_shift.sig
 	@echo "hold repair, shift: $(1), log in $$(@D)/logs/5_2_hold_shift.log"
-	$$($(1)_ENV) ECO_MODE=shift OPENROAD="$$(OPENROAD)" flow/lobelia_dpi/hold_rounds.sh 5_2_hold_shift \
+	$$($(1)_ENV) ECO_MODE=shift OPENROAD="$$(OPENROAD)" PYTHON_EXE="$$(PYTHON_EXE)" flow/lobelia_dpi/hold_rounds.sh 5_2_hold_shift \
 	  $$(@D)/5_route.odb $$(@D)/5_route.spef $$(@D)/reports/5_route_drc.rpt > $$(@D)/logs/5_2_hold_shift.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_2_hold_shift.log | tail -20; exit 1; }
 	@grep '^timing:\|^eco:\|DRT-0199' $$(@D)/logs/5_2_hold_shift.log
 
 $$($(1)_DIR)/5_3_hold_func.sig: $$($(1)_DIR)/5_2_hold_shift.odb FORCE
 	$$(call signature,$$($(1)_DIR)/5_2_hold_shift.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
-	  flow/lobelia_dpi/hold_rounds.sh,$$(OPENROAD_VERSION))
+	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES),$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_3_hold_func.odb: $$($(1)_DIR)/5_3_hold_func.sig
 	@echo "hold repair, func: $(1), log in $$(@D)/logs/5_3_hold_func.log"
-	$$($(1)_ENV) ECO_MODE=func OPENROAD="$$(OPENROAD)" flow/lobelia_dpi/hold_rounds.sh 5_3_hold_func \
+	$$($(1)_ENV) ECO_MODE=func OPENROAD="$$(OPENROAD)" PYTHON_EXE="$$(PYTHON_EXE)" flow/lobelia_dpi/hold_rounds.sh 5_3_hold_func \
 	  $$(@D)/5_2_hold_shift.odb $$(@D)/5_2_hold_shift.spef $$(@D)/reports/5_2_hold_shift_drc.rpt \
 	  > $$(@D)/logs/5_3_hold_func.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_3_hold_func.log | tail -20; exit 1; }
