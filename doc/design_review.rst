@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R24 come from the sign-off runs of the base
+simulation was run. R15 to R25 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -264,17 +264,37 @@ same way.
      - ``check-clock-tree`` in ``release_1_0``.
    * - R24
      - The final top's shift hold round repaired the ``cfg_clk`` reset
-       synchronizer's input and routed its two hold buffers. On the
-       extracted wires the ``core_clk`` reset synchronizer's input then
-       missed hold by 16.1 ps at FF, and the round, which ran once, passed
-       the database on. Sign-off failed on that one endpoint.
+       synchronizer's input and routed its two hold buffers. The detailed
+       router re-solved the congested centre channel around them and
+       lengthened two nets of the top's clock trunk, so that branch 1
+       arrived 18 ps later and branch 0 7.6 ps earlier. The ``core_clk``
+       reset synchronizer's input, whose budget is given at a branch 0
+       register, then missed hold by 16.1 ps at FF, and the round, which ran
+       once, passed the database on. Sign-off failed on that one endpoint.
      - serious
-     - The hold rounds repair again from their own extraction while hold
-       misses, for at most three rounds, each in a session of its own, and
-       say so when hold still misses.
+     - A hold round routes only the nets that it unrouted or made, in a
+       session read from DEF in which every other routed net is held as a
+       special net with a copy of its shapes, and encodes their routes back
+       into its own database; the clock tree's wires stay as they were.
+       The rounds repeat from their own extraction while hold or a routing
+       marker remains, for at most three rounds, each in a session of its
+       own.
      - ``slack`` of ``signoff`` on ``lobelia_dpi_final`` in
-       ``release_1_0`` (the miss), and its run record (a second round on
-       the same database).
+       ``release_1_0`` (the miss) and in ``release_1_0b`` (the fix); the
+       cause is timed in the record of ``release_1_0b``.
+   * - R25
+     - The held session's router, which routes a hold round's nets round
+       the held wires, left two corner spacing markers between a routed
+       net and a held neighbour in the base top, and reported none.
+       Sign-off's router check and DRC deck found both.
+     - serious
+     - None yet. The router's check in the round's own session
+       (``drt::check_drc_cmd``) finds both markers, but routing both nets
+       of each pair again in a held session left them in place twice, so
+       the check is not in the flow. The base top's signed-off views stay
+       those of ``release_1_0``.
+     - ``routing`` and ``drc`` of ``signoff`` on ``lobelia_dpi`` in
+       ``release_1_0b``, and the trial in its record.
 
 Final revision cases
 --------------------

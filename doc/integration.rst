@@ -283,14 +283,22 @@ Open points
 
 The figures on this page come from run ``release_1_0``, the release 1.0
 build of commit d71cc47, in which both revisions were rebuilt from a clean
-checkout. These points are open:
+checkout, unless they name run ``release_1_0b`` (commit bbde019), which
+rebuilt both again with the final top's hold fix. These points are open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* The final top missed hold in scan shift at one endpoint in that build,
-  the reset input ``core_rst_n`` to ``u_core_reset.sync.stage[0]_reg/D``
-  (-16.1 ps at FF, -12.1 ps at SS), and passed every other check, its pins
-  and outline against the base included. Its views from that build carry
-  that miss. The hold rounds now repeat while hold misses on the extracted
-  wires, and the final top's views will be written again from the next
-  clean build.
+* The signed-off views of the base top are those of ``release_1_0``. In
+  ``release_1_0b`` the base top failed sign-off on two corner spacing
+  markers that its hold round's route left, and its views from that build
+  carry them.
+* The signed-off views of the final top are those of ``release_1_0b``,
+  where it passed every check with the release bars. Its hold miss of ``release_1_0`` (the reset input
+  ``core_rst_n`` to ``u_core_reset.sync.stage[0]_reg/D``, -16.1 ps at FF)
+  is closed there. Its eight slice clock pins see 201.6 to 218.7 ps at SS,
+  17.1 ps apart against the plan's budget of 10 ps (no limit is set on
+  that item); the block's skew is 62.7 ps against its limit of 100 ps.
+* The final pair's flat timing misses hold in scan shift by 2.3 ps (FF)
+  at the same reset input, which the final top alone passes at +4.5 ps.
+* No single commit has yet passed all four sign-off runs in one clean
+  build.

@@ -178,6 +178,18 @@ estimate.
      - 0
      - 0 judged
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``release_1_0b``
+     - bbde019
+     - release run of the hold fix, one clean ``make signoff RELEASE=1``:
+       both slices PASS, final top PASS, base top FAIL
+       (``routing`` and ``drc``, two corner spacing markers); final
+       flat timing misses hold by 2.3 ps
+     - +150.5 and +122.6 slices, +47.5 and +47.3 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +2.4 and +4.5 tops (FF)
+     - 0
+     - 2 judged in the base top, 0 in the final top
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
 
 Sizing
 ------

@@ -20,46 +20,54 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.0 is commit d71cc47. Run [release_1_0](runs/release_1_0.rst)
-rebuilt both revisions at both levels from one clean checkout of that
-commit with `make signoff RELEASE=1`, and ran `signoff run --release` on all
-four configurations and every own check of both revisions:
+Release 1.0 is commit d71cc47, from run [release_1_0](runs/release_1_0.rst),
+which rebuilt both revisions at both levels from one clean checkout with
+`make signoff RELEASE=1` and ran `signoff run --release` on all four
+configurations and every own check of both revisions. A second release
+run, [release_1_0b](runs/release_1_0b.rst) from commit bbde019, repeated it
+with the final top's hold fix. Between them:
 
-- `dpi_slice`: `SIGNOFF PASS`, signed off.
-- `dpi_slice_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
-  pin order, signed off.
-- `lobelia_dpi`: `SIGNOFF PASS`, signed off. The base revision is signed
-  off at both levels.
-- `lobelia_dpi_final`: `SIGNOFF FAIL`, not signed off. One endpoint missed
-  hold in scan shift, the reset input `core_rst_n` to
-  `u_core_reset.sync.stage[0]_reg/D` (-16.1 ps at FF, -12.1 ps at SS and
-  TT). Every other check passed, its `[frozen]` pins, pin order and outline
-  against the base top included.
+- `dpi_slice` and `dpi_slice_final`: `SIGNOFF PASS` in both runs (the same
+  databases, byte for byte), the final slice with its `[frozen]` outline,
+  pins and pin order. Signed off.
+- `lobelia_dpi`: `SIGNOFF PASS` in `release_1_0`, signed off at commit
+  d71cc47. In `release_1_0b` it failed on two corner spacing markers
+  (`routing` and `drc`) that the new hold round's route left.
+- `lobelia_dpi_final`: `SIGNOFF PASS` in `release_1_0b` with its `[frozen]` outline, pins and
+  pin order against the base top, signed off at commit bbde019. In
+  `release_1_0` it had missed hold at one endpoint in scan shift.
 
-The final top's shift hold round repaired another endpoint, routed its two
-hold buffers, and then read that miss on the extracted wires, which it
-passed on. The rounds now repeat while hold misses (commits 938fa97 and 307b26b).
-Tried on the release build's database, the next round brought that endpoint
-to +15.0 ps at SS and -7.5 ps at FF. A further round, in a session of its
-own, had not ended when this page was written.
-The final revision is therefore not signed off at its top level, and the
-miss stands in `signoff/pending`. The base revision's views and the final
-slice's are released. All figures below are from `release_1_0` unless
-noted.
+So every level of both revisions has passed sign-off from a clean
+`make signoff`, but no single commit has yet passed all four in one run:
+the base top's views come from `release_1_0`, the final top's from
+`release_1_0b`, and the slices are the same in both.
 
-| Target | Limit | Base revision (release_1_0) | Final revision (release_1_0) |
+The final top's hold miss of `release_1_0` (`core_rst_n` to
+`u_core_reset.sync.stage[0]_reg/D`, -16.1 ps at FF) came from its hold
+round: two hold buffers were routed, and the detailed router, rerouting
+round them through the congested centre channel, lengthened two nets of
+the top's clock trunk, so that one branch arrived 18 ps later and the
+other 7.6 ps earlier. A hold round now routes only the nets that it
+changed, in a session read from DEF that holds every other wire, the
+clock tree's included (review R24). That router, though, does not judge
+corner spacing against the held wires, and left the two markers in the
+base top (review R25); the cause is not yet found. The final-revision
+figures below are from `release_1_0b`, and the base figures from
+`release_1_0`, whose base top is the signed-off one.
+
+| Target | Limit | Base revision (release_1_0) | Final revision (release_1_0b) |
 |---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
 | Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps |
 | Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps |
-| Setup of the top, extracted, SS | no negative slack | +52.0 ps | +23.8 ps |
-| Hold of the top, extracted | no negative slack | `func` +8.1 ps FF, `shift` +3.8 ps FF | `func` +6.0 ps FF, `shift` -16.1 ps FF (miss) |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +55.2 ps SS, hold +3.8 ps FF | setup +20.1 ps SS, hold -17.8 ps SS in shift (miss) |
+| Setup of the top, extracted, SS | no negative slack | +52.0 ps | +47.3 ps |
+| Hold of the top, extracted | no negative slack | `func` +8.1 ps FF, `shift` +3.8 ps FF | `func` +6.0 ps FF, `shift` +4.5 ps FF |
+| Flat timing, both modes, SS, TT, FF | no negative slack | setup +55.2 ps SS, hold +3.8 ps FF | setup +34.9 ps SS, hold -2.3 ps FF in shift (miss) |
 | Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps | 213.9 to 215.7 ps | 211.0 to 220.0 ps |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 435.8 ps and 45.6 ps | 467.6 ps and 54.8 ps |
-| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 31.2 ps |
+| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 213.9 to 215.7 ps | 201.6 to 218.7 ps (17.1 ps apart, over the budget) |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 435.8 ps and 45.6 ps | 466.1 ps and 62.7 ps |
+| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 31.3 ps |
 | Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 47.7 ps | slice 49.1 ps, top 49.6 ps |
 | SLVT share | at most 28% | 8.29% flat | 7.10% flat |
 | Flat utilization | 50% base, about 54% final | 50.29% | 52.19% |
@@ -78,31 +86,46 @@ of 156 in a slice), and the other windows were not checked.
 
 Closed:
 
-- The specification with the review's findings R1 to R24 and their tests or
+- The specification with the review's findings R1 to R25 and their tests or
   runs, the reference model, the full-size RTL and the self-checking
   testbench (twelve runs), constraints for both levels and both modes.
-- Release 1.0 (run `release_1_0`): both revisions rebuilt at every level
-  from one clean checkout with `make signoff RELEASE=1`, the base revision
-  signed off at both levels and the final slice signed off in the base
-  slice's outline and pins.
+- Release 1.0 (run `release_1_0`, commit d71cc47): both revisions rebuilt
+  at every level from one clean checkout with `make signoff RELEASE=1`, the
+  base revision signed off at both levels and the final slice signed off
+  in the base slice's outline and pins.
+- The final top's hold miss: run `release_1_0b` (commit bbde019) rebuilt
+  both revisions again from a clean checkout, and the final top passed
+  every check with the release bars (`SIGNOFF PASS`), its hold in shift
+  at +4.5 ps (FF) and +11.0 ps (SS) at the endpoint that had missed.
 - The final top's pins, pin order and outline equal the base top's
-  (review R22), and every clock tree pin of both levels and both revisions
-  is within 60 ps at SS, TT and FF (review R23).
+  (review R22) in both runs, and every clock tree pin of both levels and
+  both revisions is within 60 ps at SS, TT and FF (review R23).
 - Mutant survivors (review R18): every survivor of both draws is proved
   equivalent by `make mutant-proofs` (eleven proofs, all proved in 34
   minutes on commit 1403563, each seen to fail on a bad input in its
-  self-test), or changes only what the specification leaves free. The
-  proofs came after the release commit, and `make signoff` does not run
-  them.
+  self-test), or changes only what the specification leaves free.
+  `make signoff` does not run them.
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF for each corner and SDC for each mode of each level and revision,
-  run on the release build for both revisions.
+  run on both release builds for both revisions.
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- The final top is not signed off. Its one hold miss in shift (above), which
-  the final pair's flat timing finds too, is to be mended by the repeated
-  hold rounds of commits 938fa97 and 307b26b, which no clean build has run yet.
+- No single commit has passed all four sign-off runs in one clean build.
+  At commit bbde019 the base top fails on two corner spacing markers that
+  its hold round's held route left (review R25, `signoff/pending`); the
+  check that finds them in the round did not mend them, and the cause is
+  not found. The base top's signed-off views are those of commit d71cc47.
+- The final pair's flat timing (own check) misses hold in scan shift by
+  2.3 ps (FF) at the reset input `core_rst_n` to
+  `u_core_reset.sync.stage[0]_reg/D`, which the final top's sign-off passes
+  at +4.5 ps: flat, the input's budget is taken at a slice register 7.1 ps
+  earlier than the top's own reference, and the top's hold round keeps only
+  5 ps of margin (`signoff/pending`).
+- The final top's eight slice clock pins are 17.1 ps apart at SS
+  (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item, which
+  has no limit; the block's skew, 62.7 ps, is within its limit of 100 ps.
+  Nothing balances the top's trunk after detailed routing.
 - The test enable survivor (review R18) is proved on the RTL only, where
   `scan_en` reaches nothing but the clock gates. In the netlist the gate's
   test enable also drives shift, which the scan shift simulation covers
