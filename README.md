@@ -28,7 +28,7 @@ run, [release_1_0b](runs/release_1_0b.rst) from commit bbde019, repeated it
 with the final top's hold fix. Between them:
 
 - `dpi_slice` and `dpi_slice_final`: `SIGNOFF PASS` in both runs (the same
-  databases, byte for byte), the final slice with its `[frozen]` outline,
+  netlists, DEF and LEF, byte for byte), the final slice with its `[frozen]` outline,
   pins and pin order. Signed off.
 - `lobelia_dpi`: `SIGNOFF PASS` in `release_1_0`, signed off at commit
   d71cc47. In `release_1_0b` it failed on two corner spacing markers
