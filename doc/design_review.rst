@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R25 come from the sign-off runs of the base
+simulation was run. R15 to R26 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -288,13 +288,31 @@ same way.
        net and a held neighbour in the base top, and reported none.
        Sign-off's router check and DRC deck found both.
      - serious
-     - None yet. The router's check in the round's own session
-       (``drt::check_drc_cmd``) finds both markers, but routing both nets
-       of each pair again in a held session left them in place twice, so
-       the check is not in the flow. The base top's signed-off views stay
-       those of ``release_1_0``.
+     - The routes of a round are checked in a session of their own, read
+       from the round's database, where the held wires are ordinary wires
+       again: the router's rule check runs in a box round each routed net's
+       wires. A net that breaks a rule is routed again, with the unheld net
+       that it breaks it with, for at most three passes, and what remains is
+       named to the next round. Each run of the check reads the whole
+       design, so it runs once for each 40 um tile that a routed wire comes
+       near. On ``release_1_0b``'s shift round database it finds both
+       markers.
      - ``routing`` and ``drc`` of ``signoff`` on ``lobelia_dpi`` in
-       ``release_1_0b``, and the trial in its record.
+       ``release_1_0c``, and the check's run on ``release_1_0b``'s database
+       in the record of ``release_1_0c``.
+   * - R26
+     - A port's budget counts from the register nearest the mean clock
+       arrival. The flat view takes that mean over every register, the
+       slices' flops included, and the top's own view over the top's
+       registers only: in the final pair the flat reference of ``core_clk``
+       came 7.1 ps earlier, and the ``core_rst_n`` path that the top's hold
+       round had left at +4.5 ps missed hold by 2.3 ps flat (FF).
+     - moderate
+     - The top's hold rounds time every input port's data 10 ps earlier
+       than the constraints say, in both modes, so that port paths keep
+       10 ps more hold than the rounds' 5 ps margin. Sign-off and the flat
+       view time the constraints as they stand.
+     - ``flat-timing-final`` and ``flat-timing`` in ``release_1_0c``.
 
 Final revision cases
 --------------------

@@ -483,4 +483,10 @@ after the clock tree a second session repairs hold with the ``shift``
 constraints. Detailed routing took up to 15 ps of fast-corner hold from the
 global routes, so the repair on the global routes keeps 20 ps, and two rounds
 on the routed top, first in ``shift`` and then in ``func``, repair slew and
-hold on the extracted wires and route only the nets that changed.
+hold on the extracted wires and route only the nets that changed. The
+rounds time every input port's data 10 ps earlier than the constraints say:
+a port's budget counts from the register nearest the mean clock arrival, and
+the flat view takes that mean over the slices' flops too, which put its
+reference 7.1 ps before the top's own in run ``release_1_0b``. Each round's
+routes are checked against every neighbour in a session of its own, and a
+net that breaks a rule is routed again.

@@ -166,3 +166,93 @@ proc apply_def_wires {block file} {
   puts "hold wires: routes of $nets nets read from $file, $made_vias vias made"
   return $nets
 }
+
+# Move every minimum input delay of the constraints in force by margin ps
+# earlier, as written back by write_sdc, so that a repair gives the port
+# paths that much more hold margin. Returns the number of delays moved.
+proc move_input_min_delays {margin file} {
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set moved 0
+  foreach line $lines {
+    if {![string match "set_input_delay *" $line] || ![string match "* -min *" $line]} continue
+    if {![regexp {^set_input_delay (-?[0-9.]+) (.*)$} $line -> value rest]} {
+      error "move_input_min_delays: cannot read '$line'"
+    }
+    eval "set_input_delay [expr {$value - $margin}] $rest"
+    incr moved
+  }
+  if {!$moved} { error "move_input_min_delays: no minimum input delay in $file" }
+  return $moved
+}
+
+# The boxes of a net's wire shapes, each {x1 y1 x2 y2} in database units.
+proc wire_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set boxes {}
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $boxes
+}
+
+# Read the report of flow/lib/eco_check.tcl. Returns the routed nets that
+# break a rule, and the nets that they break it with, but for supplies and
+# clock nets that the round did not route, which stay as they are. A marker
+# within a micron of a box's edge is left out: the check clips the wires at
+# the box, and a clipped wire ends there with an end that is not drawn. The
+# boxes overlap by 4 um, so each such marker lies well inside another box
+# when a routed wire comes near it.
+proc routed_net_markers {block report routed_nets} {
+  set routed [dict create]
+  foreach name $routed_nets { dict set routed $name 1 }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set found {}
+  set markers 0
+  set edge 1000
+  foreach part [lrange [split [string map [list "\nbox " "\x01box "] "\n$text"] \x01] 1 end] {
+    if {![regexp {^box (-?\d+) (-?\d+) (-?\d+) (-?\d+)} $part -> x1 y1 x2 y2]} {
+      error "routed_net_markers: cannot read a box in $report"
+    }
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = \([^\n]*} $part] {
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> mx1 my1 mx2 my2 layer]} {
+        error "routed_net_markers: cannot read '$marker' in $report"
+      }
+      set mx1 [expr {round($mx1 * 1000)}]
+      set my1 [expr {round($my1 * 1000)}]
+      set mx2 [expr {round($mx2 * 1000)}]
+      set my2 [expr {round($my2 * 1000)}]
+      if {$mx1 < $x1 + $edge || $my1 < $y1 + $edge || $mx2 > $x2 - $edge || $my2 > $y2 - $edge} continue
+      set sources {}
+      foreach {- source} [regexp -all -inline {net:(\S+)} $marker] { lappend sources $source }
+      set touches 0
+      foreach source $sources { if {[dict exists $routed $source]} { set touches 1 } }
+      if {!$touches} continue
+      incr markers
+      foreach source $sources {
+        set net [$block findNet $source]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $routed $source]} continue
+        lappend found $source
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  puts "hold wires: $markers rule markers touch [llength $routed_nets] routed nets, [llength $found] nets to route again"
+  return $found
+}

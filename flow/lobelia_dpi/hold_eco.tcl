@@ -19,6 +19,20 @@ set_dont_use_cells
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach corner {ss ff} { read_spef -corner $corner $::env(ECO_SPEF) }
+
+# Input ports are repaired with more hold margin than the constraints give.
+# A port's budget counts from the clock arrival at the register nearest the
+# mean arrival, and the flat view takes that mean over every register, the
+# slices' flops included, where this session sees only the top's registers.
+# In run release_1_0b the flat reference of core_clk in the final pair came
+# 7.1 ps before the top's own, and a port path that the top's round had left
+# with 4.5 ps of hold missed by 2.3 ps in the flat view. The round therefore
+# times every port's data as arriving $input_hold_margin ps earlier than
+# the constraints say, in both modes. Sign-off times the constraints as
+# they stand.
+set input_hold_margin 10
+set moved [move_input_min_delays $input_hold_margin $report_dir/${stage}_constraints.sdc]
+puts "eco: $mode, $moved minimum input delays moved $input_hold_margin ps earlier for the repair"
 set slack [report_corner_slack {ss ff}]
 
 # nets that the router left with markers
@@ -116,6 +130,12 @@ check_supplies {VDD VSS}
 # Route the nets that the round unrouted or made, and only those, in a
 # session of its own that holds every other routed net (flow/lib/eco_route.tcl),
 # so that the router leaves the clock tree and the neighbours as they are.
+# That router does not judge corner spacing against the held wires: in run
+# release_1_0b it left two corner spacing markers between a routed net and a
+# held one, which sign-off found. So the routes are checked against every
+# neighbour, held or not, in a session of their own (flow/lib/eco_check.tcl),
+# and a net that breaks a rule is routed again together with the unheld
+# net that it breaks it with, for at most three passes.
 set to_route {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -125,26 +145,62 @@ foreach net [$block getNets] {
 set eco_dir $build_dir/eco/$stage
 file delete -force $eco_dir
 file mkdir $eco_dir
-set handle [open $eco_dir/nets.txt w]
-puts $handle [join $to_route "\n"]
-close $handle
-write_def $eco_dir/in.def
-set ::env(ECO_DEF_IN) $eco_dir/in.def
-set ::env(ECO_NETS) $eco_dir/nets.txt
-set ::env(ECO_DEF_OUT) $eco_dir/out.def
-set ::env(ECO_DRC) $report_dir/${stage}_drc.rpt
-puts "eco: $mode, [llength $to_route] nets to route, log in $eco_dir/route.log"
-if {[llength $to_route]} {
-  exec {*}$::env(OPENROAD) flow/lib/eco_route.tcl > $eco_dir/route.log 2>@1
-  set handle [open $eco_dir/route.log]
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set left 0
+set broken {}
+set routed_nets {}
+for {set pass 1} {[llength $to_route] && $pass <= 3} {incr pass} {
+  set handle [open $eco_dir/nets_$pass.txt w]
+  puts $handle [join $to_route "\n"]
+  close $handle
+  write_def $eco_dir/in.def
+  set ::env(ECO_DEF_IN) $eco_dir/in.def
+  set ::env(ECO_NETS) $eco_dir/nets_$pass.txt
+  set ::env(ECO_DEF_OUT) $eco_dir/out.def
+  set ::env(ECO_DRC) $report_dir/${stage}_drc.rpt
+  puts "eco: $mode, pass $pass, [llength $to_route] nets to route, log in $eco_dir/route_$pass.log"
+  exec {*}$::env(OPENROAD) flow/lib/eco_route.tcl > $eco_dir/route_$pass.log 2>@1
+  set handle [open $eco_dir/route_$pass.log]
   set violations [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
   close $handle
+  if {![llength $violations]} { error "eco: $mode, pass $pass: no router result in $eco_dir/route_$pass.log" }
   set left [lindex $violations end]
-  puts "eco: $mode, routed in [expr {[llength $violations] / 2}] passes, $left violations left"
-  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  exec $python flow/lib/def_wires.py $eco_dir/out.def $eco_dir/nets.txt $eco_dir/wires.txt
-  apply_def_wires $block $eco_dir/wires.txt
+  puts "eco: $mode, pass $pass, routed in [expr {[llength $violations] / 2}] router passes, $left violations left"
+  exec $python flow/lib/def_wires.py $eco_dir/out.def $eco_dir/nets_$pass.txt $eco_dir/wires_$pass.txt
+  apply_def_wires $block $eco_dir/wires_$pass.txt
   file delete $eco_dir/in.def $eco_dir/out.def
+  set routed_nets [lsort -unique [concat $routed_nets $to_route]]
+
+  # check the routes against every wire round them
+  write_db $eco_dir/check.odb
+  set handle [open $eco_dir/check_nets_$pass.txt w]
+  puts $handle [join $routed_nets "\n"]
+  close $handle
+  set ::env(ECO_CHECK_DB) $eco_dir/check.odb
+  set ::env(ECO_CHECK_NETS) $eco_dir/check_nets_$pass.txt
+  set ::env(ECO_CHECK_OUT) $eco_dir/check_$pass.rpt
+  exec {*}$::env(OPENROAD) flow/lib/eco_check.tcl > $eco_dir/check_$pass.log 2>@1
+  file delete $eco_dir/check.odb
+  set broken [routed_net_markers $block $eco_dir/check_$pass.rpt $routed_nets]
+  set to_route {}
+  if {![llength $broken]} {
+    puts "eco: $mode, pass $pass, no rule broken round the routed nets"
+  } elseif {$pass < 3} {
+    puts "eco: $mode, pass $pass, rules broken by [join $broken {, }], routed again"
+    foreach name $broken {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set to_route $broken
+  } else {
+    # Keep the routes, and name the nets to the next round, which reroutes
+    # every net that its markers file names.
+    puts "eco: $mode, rules still broken by [join $broken {, }] after three passes, another round follows"
+    set handle [open $report_dir/${stage}_drc.rpt a]
+    foreach name $broken { puts $handle "rule check after the ECO route\n\tsrcs: net:$name" }
+    close $handle
+    set left [expr {$left + [llength $broken]}]
+  }
 }
 write_stage $build_dir/$stage.odb
 
@@ -154,7 +210,7 @@ write_stage $build_dir/$stage.odb
 annotate_routed_parasitics $build_dir/$stage.spef {ss ff}
 set slack [report_corner_slack {ss ff}]
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
-if {[info exists left] && $left ne "" && $left > 0} {
+if {$left > 0} {
   set handle [open $again w]
   puts $handle "$left violations"
   close $handle

@@ -100,7 +100,7 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sig
 # hold repair on the routed top, a round for each mode
 # The round routes its changes in a session of its own that holds every
 # other wire (flow/lib/eco_route.tcl).
-ECO_ROUTE_FILES := flow/lib/hold_wires.tcl flow/lib/eco_route.tcl flow/lib/def_wires.py
+ECO_ROUTE_FILES := flow/lib/hold_wires.tcl flow/lib/eco_route.tcl flow/lib/eco_check.tcl flow/lib/def_wires.py
 $$($(1)_DIR)/5_2_hold_shift.sig: $$($(1)_DIR)/5_route.odb FORCE
 	$$(call signature,$$($(1)_DIR)/5_route.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
 	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES) constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))

@@ -112,16 +112,16 @@ Closed:
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
 - No single commit has passed all four sign-off runs in one clean build.
-  At commit bbde019 the base top fails on two corner spacing markers that
-  its hold round's held route left (review R25, `signoff/pending`); the
-  check that finds them in the round did not mend them, and the cause is
-  not found. The base top's signed-off views are those of commit d71cc47.
-- The final pair's flat timing (own check) misses hold in scan shift by
-  2.3 ps (FF) at the reset input `core_rst_n` to
-  `u_core_reset.sync.stage[0]_reg/D`, which the final top's sign-off passes
-  at +4.5 ps: flat, the input's budget is taken at a slice register 7.1 ps
-  earlier than the top's own reference, and the top's hold round keeps only
-  5 ps of margin (`signoff/pending`).
+  At commit bbde019 the base top failed on two corner spacing markers that
+  its hold round's held route left (review R25), and the final pair's flat
+  timing (own check) missed hold in scan shift by 2.3 ps (FF) at
+  `core_rst_n` to `u_core_reset.sync.stage[0]_reg/D`, whose flat budget is
+  taken 7.1 ps earlier than the top's own (review R26). The hold rounds now
+  check their routes against every neighbour in a session of their own
+  and route a net that breaks a rule again, and they repair input port
+  paths with 10 ps more hold. Run `release_1_0c` rebuilds everything from
+  that change; until it lands, the base top's signed-off views are those
+  of commit d71cc47, and `signoff/pending` is emptied for it.
 - The final top's eight slice clock pins are 17.1 ps apart at SS
   (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item, which
   has no limit; the block's skew, 62.7 ps, is within its limit of 100 ps.
