@@ -106,14 +106,14 @@ insertion below.
    ======================================= ================= ================= =========================
    Sinks                                   SS                FF                Run
    ======================================= ================= ================= =========================
-   The eight slice clock pins              213.9 to 215.7 ps 136.2 to 139.0 ps ``release_1_0``
-   Top-level ``core_clk`` registers        390.2 to 435.8 ps 238.4 to 267.6 ps ``release_1_0``
-   ``cfg_clk`` registers                   436.9 to 471.1 ps 261.2 to 282.5 ps ``release_1_0``
-   Every ``core_clk`` sink, timed flat     390.2 to 435.8 ps 236.3 to 267.6 ps ``release_1_0``
+   The eight slice clock pins              215.1 to 224.7 ps 143.2 to 151.8 ps ``release_1_0c``
+   Top-level ``core_clk`` registers        401.4 to 443.4 ps 256.8 to 284.8 ps ``release_1_0c``
+   ``cfg_clk`` registers                   435.3 to 469.6 ps 259.8 to 281.0 ps ``release_1_0c``
+   Every ``core_clk`` sink, timed flat     391.3 to 443.4 ps 238.5 to 276.2 ps ``release_1_0c``
    ======================================= ================= ================= =========================
 
 The limits are 595 ps of insertion and 100 ps of skew over the block. The
-flat figure, with 45.6 ps of spread at SS, comes from the clock check over
+flat figure, with 52.1 ps of spread at SS, comes from the clock check over
 both levels in that run, and the ``cfg_clk`` figures from the flow's final
 clock report. The Liberty views carry the insertion of each clock pin
 as its clock tree path arcs.
@@ -142,12 +142,15 @@ The reset pins have no budget, because each reset is synchronized inside the
 block. In function, ``scan_en`` and ``scan_mode`` are held at 0 and the scan
 data pins are static.
 
-With these budgets the base revision has +52.0 ps of setup at SS, and
-+30.4 ps (SS) and +8.1 ps (FF) of hold in function (run
-``release_1_0``). In shift its hold is +10.4 ps at SS and +3.8 ps at FF, so
+With these budgets the base revision has +47.5 ps of setup at SS, and
++33.8 ps (SS) and +2.4 ps (FF) of hold in function (run
+``release_1_0c``). In shift its hold is +20.1 ps at SS and +2.4 ps at FF, so
 the scan inputs must not change before the clock edge at the reference
-register. The flat timing of both levels in the same run gives +55.2 ps of
-setup at SS and +3.8 ps of hold at FF.
+register. The top's hold rounds repair every input port's path with 10 ps
+more hold than that, since the flat view counts a port's budget from the
+mean arrival over the slices' flops too. The flat timing of both levels in
+the same run gives +46.0 ps of setup at SS and +2.4 ps of hold at FF, in both
+modes.
 
 Resets
 ------
@@ -281,24 +284,16 @@ views are enough.
 Open points
 -----------
 
-The figures on this page come from run ``release_1_0``, the release 1.0
-build of commit d71cc47, in which both revisions were rebuilt from a clean
-checkout, unless they name run ``release_1_0b`` (commit bbde019), which
-rebuilt both again with the final top's hold fix. These points are open:
+The figures on this page come from run ``release_1_0``, the first release
+1.0 build (commit d71cc47), unless they name run ``release_1_0c``
+(commit a754937), the release 1.0 build from which the views are handed
+off, in which all four configurations passed sign-off in one clean
+``make signoff RELEASE=1``. Where a figure names ``release_1_0``, the
+released views differ from it only by the tops' hold rounds. These
+points are open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* The signed-off views of the base top are those of ``release_1_0``. In
-  ``release_1_0b`` the base top failed sign-off on two corner spacing
-  markers that its hold round's route left, and its views from that build
-  carry them.
-* The signed-off views of the final top are those of ``release_1_0b``,
-  where it passed every check with the release bars. Its hold miss of ``release_1_0`` (the reset input
-  ``core_rst_n`` to ``u_core_reset.sync.stage[0]_reg/D``, -16.1 ps at FF)
-  is closed there. Its eight slice clock pins see 201.6 to 218.7 ps at SS,
+* The final top's eight slice clock pins see 201.6 to 218.7 ps at SS,
   17.1 ps apart against the plan's budget of 10 ps (no limit is set on
   that item); the block's skew is 62.7 ps against its limit of 100 ps.
-* The final pair's flat timing misses hold in scan shift by 2.3 ps (FF)
-  at the same reset input, which the final top alone passes at +4.5 ps.
-* No single commit has yet passed all four sign-off runs in one clean
-  build.

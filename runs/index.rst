@@ -190,6 +190,18 @@ estimate.
      - 0
      - 2 judged in the base top, 0 in the final top
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``release_1_0c``
+     - a754937
+     - release 1.0, one clean ``make signoff RELEASE=1``: all four
+       configurations PASS, the base top's hold rounds with a route
+       check and both tops' with 10 ps of port hold margin; every own
+       check of both revisions passes
+     - +150.5 and +122.6 slices, +47.5 and +47.3 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +2.4 and +8.1 tops (FF)
+     - 0
+     - 0 judged
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
 
 Sizing
 ------

@@ -10,7 +10,7 @@ buffer, a class map, a match reporter and the metadata update. The top level
 arrival order, arbitrates match records and holds the register port. The
 block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros.
 
-<img src="runs/build_1_0_top.png" width="360" alt="routed top level: eight slices around the spine">
+<img src="runs/release_1_0c_top.png" width="360" alt="routed top level of release 1.0: eight slices around the spine">
 
 The specification is the [Design specification of lobelia-dpi](doc/plan.rst),
 the ports and registers are in [Interface of lobelia-dpi](doc/interface.rst),
@@ -20,62 +20,57 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.0 is commit d71cc47, from run [release_1_0](runs/release_1_0.rst),
+Release 1.0 is commit a754937, from run [release_1_0c](runs/release_1_0c.rst),
 which rebuilt both revisions at both levels from one clean checkout with
 `make signoff RELEASE=1` and ran `signoff run --release` on all four
-configurations and every own check of both revisions. A second release
-run, [release_1_0b](runs/release_1_0b.rst) from commit bbde019, repeated it
-with the final top's hold fix. Between them:
+configurations and every own check of both revisions:
 
-- `dpi_slice` and `dpi_slice_final`: `SIGNOFF PASS` in both runs (the same
-  netlists, DEF and LEF, byte for byte), the final slice with its `[frozen]` outline,
-  pins and pin order. Signed off.
-- `lobelia_dpi`: `SIGNOFF PASS` in `release_1_0`, signed off at commit
-  d71cc47. In `release_1_0b` it failed on two corner spacing markers
-  (`routing` and `drc`) that the new hold round's route left.
-- `lobelia_dpi_final`: `SIGNOFF PASS` in `release_1_0b` with its `[frozen]` outline, pins and
-  pin order against the base top, signed off at commit bbde019. In
-  `release_1_0` it had missed hold at one endpoint in scan shift.
+- `dpi_slice`: `SIGNOFF PASS`, signed off.
+- `dpi_slice_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
+  pin order, signed off.
+- `lobelia_dpi`: `SIGNOFF PASS`, signed off.
+- `lobelia_dpi_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
+  pin order against the base top, signed off.
 
-So every level of both revisions has passed sign-off from a clean
-`make signoff`, but no single commit has yet passed all four in one run:
-the base top's views come from `release_1_0`, the final top's from
-`release_1_0b`, and the slices are the same in both.
+Every own check of both revisions passed in that run, with its self-test:
+four-state simulation, SLVT share, flat utilization, channels, flat clock
+insertion and skew, IR sum, scan shift of every chain, and flat timing in
+both modes at every corner. `signoff/pending` is empty.
 
-The final top's hold miss of `release_1_0` (`core_rst_n` to
-`u_core_reset.sync.stage[0]_reg/D`, -16.1 ps at FF) came from its hold
-round: two hold buffers were routed, and the detailed router, rerouting
-round them through the congested centre channel, lengthened two nets of
-the top's clock trunk, so that one branch arrived 18 ps later and the
-other 7.6 ps earlier. A hold round now routes only the nets that it
-changed, in a session read from DEF that holds every other wire, the
-clock tree's included (review R24). That router, though, does not judge
-corner spacing against the held wires, and left the two markers in the
-base top (review R25); the cause is not yet found. The final-revision
-figures below are from `release_1_0b`, and the base figures from
-`release_1_0`, whose base top is the signed-off one.
+Two earlier release runs each left a level open. In `release_1_0`
+(commit d71cc47) the final top missed hold in scan shift after its hold
+round's router moved the top's clock trunk (review R24); the rounds now
+route only the nets that they changed, in a session that holds every other
+wire. In `release_1_0b` (commit bbde019) that session's router left two
+corner spacing markers against held wires in the base top (review R25),
+and the final pair's flat timing missed hold by 2.3 ps at a reset input
+whose flat budget counts from a reference 7.1 ps earlier than the top's own
+(review R26). Commit a754937 checks each round's routes against every
+neighbour in a session of their own and routes a net that breaks a rule
+again, and repairs input port paths with 10 ps more hold. All figures below
+are from `release_1_0c`, commit a754937.
 
-| Target | Limit | Base revision (release_1_0) | Final revision (release_1_0b) |
+| Target | Limit | Base revision (release_1_0c) | Final revision (release_1_0c) |
 |---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
 | Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps |
 | Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps |
-| Setup of the top, extracted, SS | no negative slack | +52.0 ps | +47.3 ps |
-| Hold of the top, extracted | no negative slack | `func` +8.1 ps FF, `shift` +3.8 ps FF | `func` +6.0 ps FF, `shift` +4.5 ps FF |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +55.2 ps SS, hold +3.8 ps FF | setup +34.9 ps SS, hold -2.3 ps FF in shift (miss) |
+| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.3 ps |
+| Hold of the top, extracted | no negative slack | `func` and `shift` +2.4 ps FF | `func` and `shift` +8.1 ps FF |
+| Flat timing, both modes, SS, TT, FF | no negative slack | setup +46.0 ps SS, hold +2.4 ps FF | setup +34.9 ps SS, hold +6.7 ps FF |
 | Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 213.9 to 215.7 ps | 201.6 to 218.7 ps (17.1 ps apart, over the budget) |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 435.8 ps and 45.6 ps | 466.1 ps and 62.7 ps |
+| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 215.1 to 224.7 ps | 201.6 to 218.7 ps (17.1 ps apart, over the budget) |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 52.1 ps | 466.1 ps and 62.7 ps |
 | Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 31.3 ps |
-| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 47.7 ps | slice 49.1 ps, top 49.6 ps |
+| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.6 ps |
 | SLVT share | at most 28% | 8.29% flat | 7.10% flat |
 | Flat utilization | 50% base, about 54% final | 50.29% | 52.19% |
 | Channels between slices | at most 12 um | 11.88 um | 11.88 um |
 | Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change |
 | Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% |
 | DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,219 flat | 29,090 a slice, 260,350 flat |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,287 flat | 29,090 a slice, 260,355 flat |
 | Power, sign-off workload | none | 476.5 mW | 478.7 mW |
 | Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
@@ -86,20 +81,16 @@ of 156 in a slice), and the other windows were not checked.
 
 Closed:
 
-- The specification with the review's findings R1 to R25 and their tests or
+- The specification with the review's findings R1 to R26 and their tests or
   runs, the reference model, the full-size RTL and the self-checking
   testbench (twelve runs), constraints for both levels and both modes.
-- Release 1.0 (run `release_1_0`, commit d71cc47): both revisions rebuilt
-  at every level from one clean checkout with `make signoff RELEASE=1`, the
-  base revision signed off at both levels and the final slice signed off
-  in the base slice's outline and pins.
-- The final top's hold miss: run `release_1_0b` (commit bbde019) rebuilt
-  both revisions again from a clean checkout, and the final top passed
-  every check with the release bars (`SIGNOFF PASS`), its hold in shift
-  at +4.5 ps (FF) and +11.0 ps (SS) at the endpoint that had missed.
+- Release 1.0 (run `release_1_0c`, commit a754937): both revisions rebuilt
+  at every level from one clean checkout with `make signoff RELEASE=1`, and
+  every level of both revisions signed off in that one run, the final
+  revision in the base's outlines and pins.
 - The final top's pins, pin order and outline equal the base top's
-  (review R22) in both runs, and every clock tree pin of both levels and
-  both revisions is within 60 ps at SS, TT and FF (review R23).
+  (review R22), and every clock tree pin of both levels and both revisions
+  is within 60 ps at SS, TT and FF (review R23).
 - Mutant survivors (review R18): every survivor of both draws is proved
   equivalent by `make mutant-proofs` (eleven proofs, all proved in 34
   minutes on commit 1403563, each seen to fail on a bad input in its
@@ -107,25 +98,18 @@ Closed:
   `make signoff` does not run them.
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF for each corner and SDC for each mode of each level and revision,
-  run on both release builds for both revisions.
+  run on the release build of both revisions.
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- No single commit has passed all four sign-off runs in one clean build.
-  At commit bbde019 the base top failed on two corner spacing markers that
-  its hold round's held route left (review R25), and the final pair's flat
-  timing (own check) missed hold in scan shift by 2.3 ps (FF) at
-  `core_rst_n` to `u_core_reset.sync.stage[0]_reg/D`, whose flat budget is
-  taken 7.1 ps earlier than the top's own (review R26). The hold rounds now
-  check their routes against every neighbour in a session of their own
-  and route a net that breaks a rule again, and they repair input port
-  paths with 10 ps more hold. Run `release_1_0c` rebuilds everything from
-  that change; until it lands, the base top's signed-off views are those
-  of commit d71cc47, and `signoff/pending` is emptied for it.
 - The final top's eight slice clock pins are 17.1 ps apart at SS
   (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item, which
   has no limit; the block's skew, 62.7 ps, is within its limit of 100 ps.
   Nothing balances the top's trunk after detailed routing.
+- The hold rounds' route check (review R25) reports corner spacing
+  markers that sign-off does not, between nets that no round routed; it
+  acts only on markers that touch a net that the round routed, so such a
+  marker could make a round route a net again without need.
 - The test enable survivor (review R18) is proved on the RTL only, where
   `scan_en` reaches nothing but the clock gates. In the netlist the gate's
   test enable also drives shift, which the scan shift simulation covers
@@ -151,7 +135,7 @@ routed slice and the top after its clock tree (`check-utilization`), are:
 At 50% the core needs 157,150 um2. With width twice height and the top's
 core inset of 3.78 um, that is a die of about 572 by 286 um. The final
 revision's 8% more logic then gives about 51.5%. The top is laid out in
-this die, and the final pair measures 52.19% (`check-utilization`, run `release_1_0`).
+this die, and the final pair measures 52.19% (`check-utilization`, run `release_1_0c`).
 
 ## Tools
 
