@@ -32,8 +32,7 @@ both in the boxes round the two nets::
 The M2 pair is a patch of ``_00105_`` (5 nm of M2 that the router added
 past its via at the cell pin, to x = 280.036 um) whose corner stands 3 nm
 from a corner of ``_13005_``'s wire at its via (x = 280.039 um), a held
-wire. The held
-session's router treats the held wires as fixed special shapes and did not
+wire. The held session's router treats the held wires as fixed special shapes and did not
 judge corner spacing against them. In ``release_1_0b``'s trial the same
 check had been read in the round's own session, and routing the pairs
 again had seemed not to clear them; a check of that check on the same
@@ -135,7 +134,7 @@ Top global route and repair              2,101 s       2,199 s
 Top detailed route                       2,431 s       2,255 s       no violation
 Top hold rounds, final database          3,604 s       1,662 s       release_1_0b: 2,182 s and 992 s
 Top GDS                                  29 s          28 s
-Top sign-off, ``--release``              4,243 s         3,472 s         ``-j 8`` and ``-j 12``
+Top sign-off, ``--release``              4,243 s       3,472 s       ``-j 8`` and ``-j 12``
 ======================================== ============= ============= ========================================
 
 The base top's hold rounds took 24 minutes longer than in ``release_1_0b``:
@@ -184,8 +183,9 @@ Top setup, SS      +47.5 ps, ``u_core_reset.sampled_n_reg`` to             +47.3
 Top hold, FF       ``func`` and ``shift`` +2.4 ps,                         ``func`` and ``shift`` +8.1 ps,
                    ``link_data[177]_reg`` to                               ``u_meta_merge.columns[3].row_read_q[0]_reg`` to
                    ``u_regs.core_rdata_q[10]_reg/SI``                      ``u_meta_merge.columns[1].row_fifo_q[2]_reg/SI``
-Flat setup, SS     +46.0 ps, top registers (``flat-timing``)                                                +34.9 ps, top registers (``flat-timing``)
-Flat hold          +2.4 ps, FF, top registers, both modes                                                +6.7 ps, FF, inside a slice, both modes; top +7.3 ps in shift
+Flat setup, SS     +46.0 ps, top registers (``flat-timing``)               +34.9 ps, top registers (``flat-timing``)
+Flat hold          +2.4 ps, FF, top registers, both modes                  +6.7 ps, FF, inside a slice, both modes; top
+                                                                           +7.3 ps in shift
 ================== ======================================================= =======================================================
 
 Clock
