@@ -223,7 +223,8 @@ dpi_slice_final_DESIGN := dpi_slice
 dpi_slice_final_SOURCES := $(BUILD)/final/design.json
 dpi_slice_final_JSON := $(BUILD)/final/designs/dpi_slice.json
 dpi_slice_final_SETUP := flow/dpi_slice_final/setup.tcl flow/dpi_slice/setup.tcl constraints/dpi_slice.func.sdc \
-  $(addprefix flow/dpi_slice/,place.tcl clock.tcl route.tcl final.tcl) $(BUILD)/dpi_slice/6_final.odb
+  $(addprefix flow/dpi_slice/,place.tcl clock.tcl route.tcl final.tcl) $(BUILD)/dpi_slice/6_final.odb \
+  $(BUILD)/dpi_slice/reports/6_loop.rpt
 $(eval $(call level_rules,dpi_slice_final))
 
 -include flow/lobelia_dpi/rules.mk

@@ -65,7 +65,9 @@ insert_macro_hold_delays $loop_hold_margin $loop_delay_cells
 estimate_parasitics -placement
 
 # repair setup, then hold with a margin, and legalize
+loop_budget_begin
 repair_timing -setup -repair_tns 100
+loop_budget_end
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

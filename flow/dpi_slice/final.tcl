@@ -37,6 +37,7 @@ read_spef -corner ss $build_dir/6_final.spef
 read_spef -corner ff $build_dir/6_final.spef
 
 # reports
+write_loop_report $build_dir/reports/6_loop.rpt
 report_cells $build_dir/reports/6_cells.rpt
 report_timing $build_dir/reports/6_timing.rpt
 report_corner_slack {ss ff}

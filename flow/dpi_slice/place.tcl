@@ -42,7 +42,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # repair setup with estimated wires, then legalize again
+loop_budget_begin
 repair_timing -setup -repair_tns 100
+loop_budget_end
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

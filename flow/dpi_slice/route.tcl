@@ -38,7 +38,9 @@ if {$step eq "global"} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10
+  loop_budget_begin
   repair_timing -setup -repair_tns 100
+  loop_budget_end
   insert_macro_hold_delays [expr {$hold_margin + 5}] $loop_delay_cells route_loop_hold
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -121,6 +121,9 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # reports
+# the byte loop, from the banks' read data to their address pins
+set loop_pins {read */rd_out* address */addr_in*}
+
 set report_paths {
   loop {list -through [get_pins */rd_out*] -to [get_pins */addr_in*]}
   class {list -from [get_cells byte_value*]}

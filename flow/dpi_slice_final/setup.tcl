@@ -11,3 +11,10 @@ if {[info exists ::env(BASE_DATABASE)]} { set base_database $::env(BASE_DATABASE
 # The room held for the depth checks at the north end of each logic
 # column is released for them.
 set reserve_pct 0
+
+# The byte loop is held to the base revision's. Each setup repair bounds
+# every loop path by the worst loop path of the base's routed slice, as
+# its final stage reports it, less a margin for the change from estimated
+# to extracted wires.
+set loop_budget_report [file dirname $base_database]/reports/6_loop.rpt
+set loop_budget_margin 10

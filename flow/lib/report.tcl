@@ -89,6 +89,98 @@ proc report_timing {file} {
   return [list [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 
+# The byte loop of a level that names it in loop_pins (a dict of the
+# read data and address pin patterns): its worst path, timed from the
+# launching macro's clock pin without the clock's latency, so that the
+# figure is the macro's clock-to-output and the loop's logic and wires. A
+# loose path-delay exception on the loop makes each of its paths a check
+# whose slack orders it by delay. Returns a dict of the path's delay and
+# read-data delay, its pins, and the address pin's setup time, in ps.
+proc worst_loop_path {} {
+  set through [get_pins [dict get $::loop_pins read]]
+  set to [get_pins [dict get $::loop_pins address]]
+  set loose 100000.0
+  set_max_delay -ignore_clock_latency $loose -through $through -to $to
+  set ends [find_timing_paths -through $through -to $to -sort_by_slack -group_path_count 1]
+  if {[llength $ends] != 1} { error "loop: [llength $ends] worst paths found, expected one" }
+  # The path is read before the exception goes, which frees it.
+  set end [lindex $ends 0]
+  set arrival [expr {[$end data_arrival_time] * 1e12}]
+  set setup [expr {$loose - [$end data_required_time] * 1e12}]
+  set points [get_property $end points]
+  set read_pin ""
+  foreach point $points {
+    set pin [get_full_name [get_property $point pin]]
+    if {[string match [dict get $::loop_pins read] $pin]} {
+      set read_pin $pin
+      set read_arrival [get_property $point arrival]
+    }
+  }
+  if {$read_pin eq ""} {
+    unset_path_exceptions -through $through -to $to
+    error "loop: the worst path passes no read data pin"
+  }
+  set address_pin [get_full_name [get_property [lindex $points end] pin]]
+  # The points' arrivals count the clock's latency, the path's do not.
+  set read_delay [expr {[get_property [lindex $points end] arrival] - $read_arrival}]
+  unset_path_exceptions -through $through -to $to
+  return [dict create delay $arrival read_delay $read_delay \
+    read_pin $read_pin address_pin $address_pin setup $setup]
+}
+
+proc format_loop_path {path} {
+  return [format "worst path %s to %s, %.1f ps from the clock pin, %.1f ps from read data" \
+    [dict get $path read_pin] [dict get $path address_pin] [dict get $path delay] [dict get $path read_delay]]
+}
+
+# The loop's worst path, in a line for the log and a report that a
+# budget reads.
+proc write_loop_report {file} {
+  set path [worst_loop_path]
+  puts "loop: [format_loop_path $path]"
+  set handle [open $file w]
+  puts $handle "# worst byte loop path, SS, written by the flow's final stage"
+  dict for {key value} $path { puts $handle "$key $value" }
+  close $handle
+  if {[info exists ::loop_budget_report]} {
+    set reference [loop_reference_delay]
+    puts [format "loop: %.1f ps against %.1f ps in %s, %+.1f ps" [dict get $path delay] $reference \
+      $::loop_budget_report [expr {[dict get $path delay] - $reference}]]
+  }
+}
+
+# The worst loop delay that loop_budget_report gives, in ps.
+proc loop_reference_delay {} {
+  set handle [open $::loop_budget_report]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^delay ([0-9.]+)$} $text -> reference]} {
+    error "loop: no delay line in $::loop_budget_report"
+  }
+  return $reference
+}
+
+# Hold the byte loop to a budget during setup repair. With loop_budget_report
+# set, the worst loop path of that report, less loop_budget_margin, becomes a
+# path-delay limit on every loop path until loop_budget_end. Without it,
+# both do nothing.
+proc loop_budget_begin {} {
+  if {![info exists ::loop_budget_report]} return
+  set reference [loop_reference_delay]
+  set budget [expr {$reference - $::loop_budget_margin}]
+  set path [worst_loop_path]
+  set_max_delay -ignore_clock_latency [expr {$budget + [dict get $path setup]}] \
+    -through [get_pins [dict get $::loop_pins read]] -to [get_pins [dict get $::loop_pins address]]
+  puts [format "loop: budget %.1f ps (%.1f ps in %s, less %.1f ps), %s" $budget $reference \
+    $::loop_budget_report $::loop_budget_margin [format_loop_path $path]]
+}
+
+proc loop_budget_end {} {
+  if {![info exists ::loop_budget_report]} return
+  unset_path_exceptions -through [get_pins [dict get $::loop_pins read]] -to [get_pins [dict get $::loop_pins address]]
+  puts "loop: after repair, [format_loop_path [worst_loop_path]]"
+}
+
 # Boxes of the die, cells, flops, macros, reserved regions and pins, in
 # microns, for the layout picture.
 proc write_layout_boxes {file} {
