@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R26 come from the sign-off runs of the base
+simulation was run. R15 to R27 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -202,8 +202,12 @@ same way.
        ``finish_valid`` was low, so the engine miter now compares records
        and finishes only while valid, and a lemma proves that the slice
        reads them only then. The test enable proof covers the RTL only,
-       where ``scan_en`` reaches nothing but the clock gates.
-     - ``make mutant-proofs`` (eleven proofs, all proved).
+       where ``scan_en`` reaches nothing but the clock gates. In the
+       netlist the same mutation, the test enable of the slice's largest
+       clock gate inverted, makes the scan shift simulation fail on every
+       slice chain.
+     - ``make mutant-proofs`` (eleven proofs, all proved), and the
+       ``scan_shift_gate_enable`` case of ``check-selftest``.
    * - R19
      - With every byte a match and ``match_ready`` low, both engines of a
        slice fill the record queue, and a registered stall flag lets one
@@ -313,6 +317,20 @@ same way.
        10 ps more hold than the rounds' 5 ps margin. Sign-off and the flat
        view time the constraints as they stand.
      - ``flat-timing-final`` and ``flat-timing`` in ``release_1_0c``.
+   * - R27
+     - The final slice's worst byte loop path was 2.1 ps longer than the
+       base's (660.3 against 658.2 ps from the bank's clock pin, SS,
+       extracted, in ``release_1_0c``), with the same gates on it. The
+       loop had 360 ps of setup slack in both revisions, so no repair
+       looked at it, and its delay was whatever the placement gave.
+     - minor
+     - The slice's final stage writes its worst loop path, timed from the
+       launching bank's clock pin without the clock's latency. Each setup
+       repair of the final slice (placement, clock tree, global route)
+       puts a path-delay limit on every loop path while it runs: the
+       base's figure less 10 ps, for the change from estimated to
+       extracted wires. The base revision's repairs are unchanged.
+     - The slices' ``reports/6_loop.rpt`` in ``release_1_0d``.
 
 Final revision cases
 --------------------

@@ -329,14 +329,17 @@ gate instead of a load enable on every bit. Because the slices cannot be read,
 ``dpi_regs`` keeps a copy of the sixteen limits for read back. The copy is
 written when the broadcast starts and has no reset either.
 
-An engine checks a match against its rule's limit in the stage after the
-entry register, from the registered tag and offset, and registers the record
-after the check. The byte loop is unchanged. Records leave one cycle later than
-in the base revision, while the metadata path and its latency stay as they
-were. The record queue stalls the engines once it holds more than six records,
-because each engine can still deliver five after the count that raises the
-stall flag: one in the cycle the flag is set, and those in the record
-register, the entry register, the bank read and the read being issued.
+An engine checks a match against its rule's limit in the stage after the entry
+register, from the registered tag and offset, and registers the record after
+the check. The byte loop is unchanged, and the final slice's layout keeps its
+worst path no longer than the base slice's: each setup repair of the final
+slice bounds every loop path by the base's routed figure, less 10 ps. Records
+leave one cycle later than in the base revision, while the metadata path and
+its latency stay as they were. The record queue stalls the engines once it
+holds more than six records, because each engine can still deliver five after
+the count that raises the stall flag: one in the cycle the flag is set, and
+those in the record register, the entry register, the bank read and the read
+being issued.
 
 The largest limit is found by reading the sixteen limits in turn, one a cycle,
 after every depth write and every core reset. The walk borrows engine 0's read

@@ -120,6 +120,14 @@ if damage scan_enable "$slice_db" "$work/slice_scan_enable.odb"; then
     --threads "$threads" --out-dir "$work/scan_enable"
 fi
 
+# scan shift: the test enable of the largest clock gate inverted, the
+# netlist form of the gate wrapper's test enable mutant
+if damage gate_test_enable "$slice_db" "$work/slice_gate_test_enable.odb"; then
+  expect_failure scan_shift_gate_enable "bits differ" \
+    scripts/check_scan_shift.py --slice-db "$work/slice_gate_test_enable.odb" --top-db "$top_db" --source "$source" \
+    --threads "$threads" --out-dir "$work/scan_gate_enable"
+fi
+
 echo "selftest: caught ${#caught[@]}: ${caught[*]}"
 if [ ${#missed[@]} -ne 0 ]; then
   echo "selftest: FAIL, missed ${#missed[@]}: ${missed[*]}"

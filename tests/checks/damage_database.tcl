@@ -133,6 +133,58 @@ proc open_scan_pin {pin} {
   puts "damage: [$flop getName]/$pin left open"
 }
 
+# Clock pins below a gated clock net, through the tree's buffers
+proc gated_sinks {net} {
+  set count 0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Invert the test enable of the clock gate with the most sinks, as the
+# gate wrapper's test enable mutant does. Its registers then hold in shift
+# wherever the gate's own enable is low.
+proc invert_gate_test_enable {} {
+  set gate NULL
+  set most 0
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set count [gated_sinks $net]
+    if {$count > $most} {
+      set gate $inst
+      set most $count
+    }
+  }
+  if {$gate eq "NULL"} { fail "no clock gate found" }
+  set pin [$gate findITerm SE]
+  set enable [$pin getNet]
+  if {$enable eq "NULL"} { fail "[$gate getName]/SE is not connected" }
+  set inverter [odb::dbInst_create $::block [$::db findMaster INVx1_ASAP7_75t_R] test_enable_inverter]
+  $inverter setLocation {*}[$gate getLocation]
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $enable
+  set inverted [odb::dbNet_create $::block test_enable_inverted]
+  [$inverter findITerm Y] connect $inverted
+  $pin disconnect
+  $pin connect $inverted
+  puts "damage: [$gate getName]/SE inverted from [$enable getName], $most clock pins below it"
+}
+
 switch $damage {
   slvt { swap_to_slvt }
   macros { add_banks }
@@ -141,6 +193,7 @@ switch $damage {
   tree_slew { weaken_tree_buffer }
   scan { open_scan_pin SI }
   scan_enable { open_scan_pin SE }
+  gate_test_enable { invert_gate_test_enable }
   default { fail "unknown damage $damage" }
 }
 write_db $::env(OUTPUT)
