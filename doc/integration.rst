@@ -286,11 +286,14 @@ Open points
 
 The figures on this page come from run ``release_1_0``, the first release
 1.0 build (commit d71cc47), unless they name run ``release_1_0c``
-(commit a754937), the release 1.0 build from which the views are handed
-off, in which all four configurations passed sign-off in one clean
-``make signoff RELEASE=1``. Where a figure names ``release_1_0``, the
-released views differ from it only by the tops' hold rounds. These
-points are open:
+(commit a754937). The views are handed off from run ``release_1_0d``
+(commit ce14c76), in which all four configurations passed sign-off in one
+clean ``make signoff RELEASE=1``. Its databases are those of
+``release_1_0c`` byte for byte, but for one cell of the final slice whose
+threshold flavour shortens the byte loop, so every ``release_1_0c``
+figure holds for it. Where a figure names ``release_1_0``, the released
+views differ from it only by the tops' hold rounds. These points are
+open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.

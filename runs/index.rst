@@ -192,10 +192,23 @@ estimate.
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
    * - ``release_1_0c``
      - a754937
+     - one clean ``make signoff RELEASE=1``: all four configurations
+       PASS, the base top's hold rounds with a route check and both
+       tops' with 10 ps of port hold margin; every own check of both
+       revisions passes, the final slice's byte loop 2.1 ps longer than
+       the base's
+     - +150.5 and +122.6 slices, +47.5 and +47.3 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +2.4 and +8.1 tops (FF)
+     - 0
+     - 0 judged
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``release_1_0d``
+     - ce14c76
      - release 1.0, one clean ``make signoff RELEASE=1``: all four
-       configurations PASS, the base top's hold rounds with a route
-       check and both tops' with 10 ps of port hold margin; every own
-       check of both revisions passes
+       configurations PASS with the final slice's byte loop held to the
+       base's (645.3 against 658.2 ps); every own check of both
+       revisions passes
      - +150.5 and +122.6 slices, +47.5 and +47.3 tops
      - 0
      - +6.3 and +6.2 slices (FF), +2.4 and +8.1 tops (FF)

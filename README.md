@@ -20,7 +20,7 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.0 is commit a754937, from run [release_1_0c](runs/release_1_0c.rst),
+Release 1.0 is commit ce14c76, from run [release_1_0d](runs/release_1_0d.rst),
 which rebuilt both revisions at both levels from one clean checkout with
 `make signoff RELEASE=1` and ran `signoff run --release` on all four
 configurations and every own check of both revisions:
@@ -37,7 +37,13 @@ four-state simulation, SLVT share, flat utilization, channels, flat clock
 insertion and skew, IR sum, scan shift of every chain, and flat timing in
 both modes at every corner. `signoff/pending` is empty.
 
-Two earlier release runs each left a level open. In `release_1_0`
+Commit ce14c76 replaces commit a754937 (run `release_1_0c`), which signed
+off every level too, but whose final slice's worst byte loop path was
+2.1 ps longer than the base's (review R27). Each setup repair of the final
+slice now bounds the loop by the base's routed figure, and the final loop
+is 12.9 ps shorter than the base's. The other databases of both revisions
+came out byte for byte as in `release_1_0c`. Two earlier release runs each
+left a level open. In `release_1_0`
 (commit d71cc47) the final top missed hold in scan shift after its hold
 round's router moved the top's clock trunk (review R24); the rounds now
 route only the nets that they changed, in a session that holds every other
@@ -48,9 +54,9 @@ whose flat budget counts from a reference 7.1 ps earlier than the top's own
 (review R26). Commit a754937 checks each round's routes against every
 neighbour in a session of their own and routes a net that breaks a rule
 again, and repairs input port paths with 10 ps more hold. All figures below
-are from `release_1_0c`, commit a754937.
+are from `release_1_0d`, commit ce14c76.
 
-| Target | Limit | Base revision (release_1_0c) | Final revision (release_1_0c) |
+| Target | Limit | Base revision (release_1_0d) | Final revision (release_1_0d) |
 |---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
@@ -59,6 +65,7 @@ are from `release_1_0c`, commit a754937.
 | Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.3 ps |
 | Hold of the top, extracted | no negative slack | `func` and `shift` +2.4 ps FF | `func` and `shift` +8.1 ps FF |
 | Flat timing, both modes, SS, TT, FF | no negative slack | setup +46.0 ps SS, hold +2.4 ps FF | setup +34.9 ps SS, hold +6.7 ps FF |
+| Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps from the bank clock pin (418.4 ps from read data) | 645.3 ps (405.5 ps) |
 | Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
 | Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 215.1 to 224.7 ps | 201.6 to 218.7 ps (17.1 ps apart, over the budget) |
 | Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 52.1 ps | 466.1 ps and 62.7 ps |
@@ -81,13 +88,16 @@ of 156 in a slice), and the other windows were not checked.
 
 Closed:
 
-- The specification with the review's findings R1 to R26 and their tests or
+- The specification with the review's findings R1 to R27 and their tests or
   runs, the reference model, the full-size RTL and the self-checking
   testbench (twelve runs), constraints for both levels and both modes.
-- Release 1.0 (run `release_1_0c`, commit a754937): both revisions rebuilt
+- Release 1.0 (run `release_1_0d`, commit ce14c76): both revisions rebuilt
   at every level from one clean checkout with `make signoff RELEASE=1`, and
   every level of both revisions signed off in that one run, the final
   revision in the base's outlines and pins.
+- The final slice's worst byte loop path is no longer than the base's
+  (645.3 against 658.2 ps at SS, review R27, run `release_1_0d`): each of
+  its setup repairs bounds every loop path by the base's routed figure.
 - The final top's pins, pin order and outline equal the base top's
   (review R22), and every clock tree pin of both levels and both revisions
   is within 60 ps at SS, TT and FF (review R23).
@@ -95,7 +105,12 @@ Closed:
   equivalent by `make mutant-proofs` (eleven proofs, all proved in 34
   minutes on commit 1403563, each seen to fail on a bad input in its
   self-test), or changes only what the specification leaves free.
-  `make signoff` does not run them.
+  `make signoff` does not run them. The test enable survivor is proved on
+  the RTL, where `scan_en` reaches nothing but the clock gates; its netlist
+  form, the test enable of the slice's largest clock gate inverted, makes
+  the scan shift simulation fail on every slice chain (the self-test's
+  twelfth bad input, from commit 77e68f2, run on the databases of
+  `release_1_0d`).
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF for each corner and SDC for each mode of each level and revision,
   run on the release build of both revisions.
@@ -110,12 +125,6 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
   markers that sign-off does not, between nets that no round routed; it
   acts only on markers that touch a net that the round routed, so such a
   marker could make a round route a net again without need.
-- The test enable survivor (review R18) is proved on the RTL only, where
-  `scan_en` reaches nothing but the clock gates. In the netlist the gate's
-  test enable also drives shift, which the scan shift simulation covers
-  but no equivalence proof does.
-- The byte loop of the final slice is 2.1 ps longer than the base's (420.5
-  against 418.4 ps), with the same gates on it.
 
 ## RTL freeze
 
@@ -135,7 +144,7 @@ routed slice and the top after its clock tree (`check-utilization`), are:
 At 50% the core needs 157,150 um2. With width twice height and the top's
 core inset of 3.78 um, that is a die of about 572 by 286 um. The final
 revision's 8% more logic then gives about 51.5%. The top is laid out in
-this die, and the final pair measures 52.19% (`check-utilization`, run `release_1_0c`).
+this die, and the final pair measures 52.19% (`check-utilization`, run `release_1_0d`).
 
 ## Tools
 
