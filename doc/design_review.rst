@@ -9,7 +9,7 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
-simulation was run. R15 to R27 come from the sign-off runs of the base
+simulation was run. R15 to R28 come from the sign-off runs of the base
 revision and from the work on the final revision, and were reviewed in the
 same way.
 
@@ -331,6 +331,21 @@ same way.
        base's figure less 10 ps, for the change from estimated to
        extracted wires. The base revision's repairs are unchanged.
      - The slices' ``reports/6_loop.rpt`` in ``release_1_0d``.
+   * - R28
+     - The final top's eight slice clock pins were 17.1 ps apart at SS,
+       against the plan's budget of 10 ps. The trunk is balanced on
+       estimated wires without coupling, and routed, the west half of the
+       spine had up to 60% more capacitance than the east on wires of the
+       same length and layers.
+     - minor
+     - Before the hold rounds, the column buffers, which drive the slice
+       pins alone, are set to the threshold flavours that give the
+       smallest spread over SS and FF. Flavour twins keep the footprint
+       and pins, so no wire changes. Trimming the branch buffers too was
+       tried and dropped, since it moved register trees and took 20 ps
+       from an output's setup.
+     - The trials in run ``trunk_trim``, on the routed tops of
+       ``release_1_0d``; no release run yet.
 
 Final revision cases
 --------------------

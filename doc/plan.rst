@@ -445,6 +445,16 @@ chain set like the columns' chains, so its registers are clocked with the
 core registers, because in ``shift`` both clocks run in phase and the paths
 from the config registers into core registers must meet hold.
 
+The trunk is balanced at the clock stage on estimated wires, which carry no
+coupling. Routed, one half of the spine came up to 17 ps later than the other,
+with the same wire lengths and layers, so the trunk is trimmed once more on the
+extracted wires before the hold rounds. Each column buffer, which drives its
+two slice pins alone, takes the threshold flavour (SLVT, LVT or RVT) that gives
+the smallest spread of the eight slice pins over SS and FF, with every choice
+timed. A flavour twin keeps the cell's footprint and pins, so no wire changes,
+and the register trees, which hang ahead of the column buffers, keep their
+timing.
+
 .. table:: Clock budget
 
    ==================================== ========= =========

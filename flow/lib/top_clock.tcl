@@ -356,3 +356,91 @@ proc repair_tree_slew {roots chain_cells target sizes} {
   }
   puts "clock: $repaired tree nets repaired to a slew of $target ps"
 }
+
+# Late arrival at each slice clock pin at one corner, in ps
+proc slice_pin_arrivals {corner} {
+  return [lmap iterm [block_clock_pins $::clock_port] { arrival [pin_of $iterm] $::clock_port $corner }]
+}
+
+proc spread_of {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# The cell's threshold flavour twins, fastest first
+proc flavour_twins {master} {
+  if {![regexp {^(.*)_(SL|L|R)$} $master -> base flavour]} { return [list $master] }
+  set twins {}
+  foreach flavour {SL L R} {
+    if {[[ord::get_db] findMaster ${base}_$flavour] ne "NULL"} { lappend twins ${base}_$flavour }
+  }
+  return $twins
+}
+
+# The widest spread of the slice clock pins over the corners, in ps
+proc slice_pin_spread {corners} {
+  return [tcl::mathfunc::max {*}[lmap corner $corners { spread_of [slice_pin_arrivals $corner] }]]
+}
+
+# Even out the slice clock pins on routed wires by the threshold flavours
+# of buffers that each drive slice pins alone. Every choice of flavours is
+# timed, and the one with the smallest widest spread over the corners is
+# kept, with fewer swaps first among equals. A flavour twin has the same
+# footprint and pins, so no wire changes. Returns the swaps made.
+proc trim_trunk {cells corners} {
+  set block [ord::get_db_block]
+  set insts {}
+  set choices {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "trim: no trunk cell $name" }
+    lappend insts $inst
+    lappend choices [flavour_twins [[$inst getMaster] getName]]
+  }
+  set start [lmap inst $insts { [$inst getMaster] getName }]
+  set best $start
+  set best_spread [slice_pin_spread $corners]
+  set best_swaps 0
+  puts [format "trim: slice pins %.1f ps apart at worst over %s" $best_spread $corners]
+
+  # every combination, counted in mixed radix
+  set digits [lrepeat [llength $insts] 0]
+  while {1} {
+    set masters {}
+    set swaps 0
+    foreach inst $insts digit $digits options $choices original $start {
+      set master [lindex $options $digit]
+      lappend masters $master
+      if {$master ne $original} { incr swaps }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    set spread [slice_pin_spread $corners]
+    if {$spread < $best_spread - 0.05 || (abs($spread - $best_spread) <= 0.05 && $swaps < $best_swaps)} {
+      set best $masters
+      set best_spread $spread
+      set best_swaps $swaps
+    }
+    set position 0
+    while {$position < [llength $digits]} {
+      set digit [expr {[lindex $digits $position] + 1}]
+      if {$digit < [llength [lindex $choices $position]]} {
+        lset digits $position $digit
+        break
+      }
+      lset digits $position 0
+      incr position
+    }
+    if {$position == [llength $digits]} break
+  }
+
+  # keep the best
+  set swaps 0
+  foreach inst $insts master $best original $start {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$master ne $original} {
+      incr swaps
+      puts "trim: [$inst getName] from $original to $master"
+    }
+  }
+  puts [format "trim: slice pins %.1f ps apart at worst over %s after %d swaps" $best_spread $corners $swaps]
+  return $swaps
+}

@@ -101,13 +101,19 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sig
 # The round routes its changes in a session of its own that holds every
 # other wire (flow/lib/eco_route.tcl).
 ECO_ROUTE_FILES := flow/lib/hold_wires.tcl flow/lib/eco_route.tcl flow/lib/eco_check.tcl flow/lib/def_wires.py
+# The trunk is trimmed first, by threshold flavour, which changes no wire.
 $$($(1)_DIR)/5_2_hold_shift.sig: $$($(1)_DIR)/5_route.odb FORCE
-	$$(call signature,$$($(1)_DIR)/5_route.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
+	$$(call signature,$$($(1)_DIR)/5_route.odb $$($(1)_BACKEND) flow/lobelia_dpi/trunk_trim.tcl flow/lobelia_dpi/hold_eco.tcl \
 	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES) constraints/lobelia_dpi.shift.sdc,$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_2_hold_shift.odb: $$($(1)_DIR)/5_2_hold_shift.sig
+	@echo "trunk trim: $(1), log in $$(@D)/logs/5_2_trunk_trim.log"
+	$$($(1)_ENV) TRIM_IN=$$(@D)/5_route.odb TRIM_SPEF=$$(@D)/5_route.spef TRIM_OUT=$$(@D)/5_2_trunk_trim.odb \
+	  $$(OPENROAD) flow/lobelia_dpi/trunk_trim.tcl > $$(@D)/logs/5_2_trunk_trim.log 2>&1 \
+	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_2_trunk_trim.log | tail -20; exit 1; }
+	@grep '^trim:' $$(@D)/logs/5_2_trunk_trim.log
 	@echo "hold repair, shift: $(1), log in $$(@D)/logs/5_2_hold_shift.log"
 	$$($(1)_ENV) ECO_MODE=shift OPENROAD="$$(OPENROAD)" PYTHON_EXE="$$(PYTHON_EXE)" flow/lobelia_dpi/hold_rounds.sh 5_2_hold_shift \
-	  $$(@D)/5_route.odb $$(@D)/5_route.spef $$(@D)/reports/5_route_drc.rpt > $$(@D)/logs/5_2_hold_shift.log 2>&1 \
+	  $$(@D)/5_2_trunk_trim.odb $$(@D)/5_route.spef $$(@D)/reports/5_route_drc.rpt > $$(@D)/logs/5_2_hold_shift.log 2>&1 \
 	  || { grep -v '^\[INFO\|^ ' $$(@D)/logs/5_2_hold_shift.log | tail -20; exit 1; }
 	@grep '^timing:\|^eco:\|DRT-0199' $$(@D)/logs/5_2_hold_shift.log
 
