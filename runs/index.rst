@@ -215,6 +215,18 @@ estimate.
      - 0
      - 0 judged
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``trunk_trim``
+     - 6e5538e
+     - trials of the trunk trim on copies of ``release_1_0d``'s routed
+       tops: slice pins 5.7 ps apart at SS in the final top (17.1 before)
+       and 0.6 ps in the base top, both tops pass sign-off (without
+       ``--release``)
+     - +47.5 and +47.4 tops
+     - 0
+     - +2.1 and +5.0 tops
+     - 0
+     - 0 judged
+     - unchanged
 
 Sizing
 ------

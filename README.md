@@ -117,10 +117,15 @@ Closed:
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- The final top's eight slice clock pins are 17.1 ps apart at SS
-  (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item, which
-  has no limit; the block's skew, 62.7 ps, is within its limit of 100 ps.
-  Nothing balances the top's trunk after detailed routing.
+- In release 1.0 the final top's eight slice clock pins are 17.1 ps apart
+  at SS (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item,
+  which has no limit; the block's skew, 62.7 ps, is within its limit of
+  100 ps. Since commit 6e5538e the flow trims the trunk's column buffers by
+  threshold flavour on the routed top (review R28). On copies of
+  `release_1_0d`'s routed tops that gave 5.7 ps at SS and 8.0 ps at FF in
+  the final top, which then passed sign-off, and 0.6 and 4.7 ps in the
+  base top (run [trunk_trim](runs/trunk_trim.rst)). No release run has the
+  trim yet, so release 1.0 does not include it.
 - The hold rounds' route check (review R25) reports corner spacing
   markers that sign-off does not, between nets that no round routed; it
   acts only on markers that touch a net that the round routed, so such a
@@ -189,7 +194,7 @@ routed database, and the final top's floorplan copies the pins of the base
 top's global placement, so each waits for its base. With `make signoff RELEASE=1` every
 `signoff run` applies the release bars and compares its figures with
 `runs/signoff.csv`. `make signoff RECORD=1` writes that file instead, and
-the two cannot be combined. The whole command takes five to six hours at 8
+the two cannot be combined. The whole command takes three to five hours at 8
 threads and runs outside CI.
 
 The checks also run on their own. `make checks` runs them on the base
