@@ -330,7 +330,8 @@ same way.
        puts a path-delay limit on every loop path while it runs: the
        base's figure less 10 ps, for the change from estimated to
        extracted wires. The base revision's repairs are unchanged.
-     - The slices' ``reports/6_loop.rpt`` in ``release_1_0d``.
+     - The slices' ``reports/6_loop.rpt`` in ``release_1_0d`` and
+       ``release_1_0e``.
    * - R28
      - The final top's eight slice clock pins were 17.1 ps apart at SS,
        against the plan's budget of 10 ps. The trunk is balanced on
@@ -344,8 +345,8 @@ same way.
        and pins, so no wire changes. Trimming the branch buffers too was
        tried and dropped, since it moved register trees and took 20 ps
        from an output's setup.
-     - The trials in run ``trunk_trim``, on the routed tops of
-       ``release_1_0d``; no release run yet.
+     - Run ``release_1_0e``: the trim in both tops' flows, slice pins
+       0.6 and 5.7 ps apart at SS; first tried in run ``trunk_trim``.
 
 Final revision cases
 --------------------

@@ -10,9 +10,9 @@ comes from. Ports and registers are given in *Interface of lobelia-dpi*, and
 function and timing behind them in *Design specification of lobelia-dpi*.
 
 Every measured figure on this page names the run that measured it, and the
-runs are described in *Run records*. The base revision is signed off at both
-levels, the final revision's slice too, and the points still open are listed
-under `Open points`_.
+runs are described in *Run records*. Both revisions are signed off at both
+levels in release 1.0, and the points still open are listed under
+`Open points`_.
 
 Revisions
 ---------
@@ -34,7 +34,8 @@ Depth registers              ``DEPTH0`` to ``DEPTH15`` are     sixteen 16-bit de
 Matches                      every accepting entry reports     a match past its rule's depth
                                                                limit is dropped
 Windows past the limits      scanned                           abandoned (see below)
-Figures on this page         measured                          not yet measured
+Figures on this page         measured                          in the run records, within a few
+                                                               percent of the base's
 ============================ ================================= =================================
 
 In the final revision, bits [7:4] of a rule tag select the depth register
@@ -106,16 +107,17 @@ insertion below.
    ======================================= ================= ================= =========================
    Sinks                                   SS                FF                Run
    ======================================= ================= ================= =========================
-   The eight slice clock pins              215.1 to 224.7 ps 143.2 to 151.8 ps ``release_1_0c``
-   Top-level ``core_clk`` registers        401.4 to 443.4 ps 256.8 to 284.8 ps ``release_1_0c``
-   ``cfg_clk`` registers                   435.3 to 469.6 ps 259.8 to 281.0 ps ``release_1_0c``
-   Every ``core_clk`` sink, timed flat     391.3 to 443.4 ps 238.5 to 276.2 ps ``release_1_0c``
+   The eight slice clock pins              224.4 to 225.0 ps 147.3 to 151.9 ps ``release_1_0e``
+   Top-level ``core_clk`` registers        401.2 to 443.4 ps 256.8 to 284.8 ps ``release_1_0e``
+   ``cfg_clk`` registers                   435.3 to 469.6 ps 259.8 to 281.0 ps ``release_1_0e``
+   Every ``core_clk`` sink, timed flat     400.6 to 443.4 ps 242.5 to 276.2 ps ``release_1_0e``
    ======================================= ================= ================= =========================
 
 The limits are 595 ps of insertion and 100 ps of skew over the block. The
-flat figure, with 52.1 ps of spread at SS, comes from the clock check over
-both levels in that run, and the ``cfg_clk`` figures from the flow's final
-clock report. The Liberty views carry the insertion of each clock pin
+flat figure, with 42.8 ps of spread at SS, comes from the clock check over
+both levels in that run, and the other rows from the flow's final clock
+report. In the final revision the slice clock pins see 209.9 to 215.6 ps at
+SS and the block's spread is 54.5 ps (same run). The Liberty views carry the insertion of each clock pin
 as its clock tree path arcs.
 
 Every port budget counts from the clock edge at one reference register of
@@ -143,13 +145,13 @@ block. In function, ``scan_en`` and ``scan_mode`` are held at 0 and the scan
 data pins are static.
 
 With these budgets the base revision has +47.5 ps of setup at SS, and
-+33.8 ps (SS) and +2.4 ps (FF) of hold in function (run
-``release_1_0c``). In shift its hold is +20.1 ps at SS and +2.4 ps at FF, so
++33.5 ps (SS) and +2.1 ps (FF) of hold in function (run
+``release_1_0e``). In shift its hold is +20.1 ps at SS and +2.1 ps at FF, so
 the scan inputs must not change before the clock edge at the reference
 register. The top's hold rounds repair every input port's path with 10 ps
 more hold than that, since the flat view counts a port's budget from the
 mean arrival over the slices' flops too. The flat timing of both levels in
-the same run gives +46.0 ps of setup at SS and +2.4 ps of hold at FF, in both
+the same run gives +50.6 ps of setup at SS and +2.1 ps of hold at FF, in both
 modes.
 
 Resets
@@ -285,18 +287,17 @@ Open points
 -----------
 
 The figures on this page come from run ``release_1_0``, the first release
-1.0 build (commit d71cc47), unless they name run ``release_1_0c``
-(commit a754937). The views are handed off from run ``release_1_0d``
-(commit ce14c76), in which all four configurations passed sign-off in one
-clean ``make signoff RELEASE=1``. Its databases are those of
-``release_1_0c`` byte for byte, but for one cell of the final slice whose
-threshold flavour shortens the byte loop, so every ``release_1_0c``
-figure holds for it. Where a figure names ``release_1_0``, the released
-views differ from it only by the tops' hold rounds. These points are
-open:
+1.0 build (commit d71cc47), unless they name another run. The views are
+handed off from run ``release_1_0e`` (commit ab694eb), in which all four
+configurations passed sign-off in one clean ``make signoff RELEASE=1``. Its
+slices are those of ``release_1_0`` but for one cell of the final slice
+whose threshold flavour shortens the byte loop, and its tops differ from
+``release_1_0``'s by the trunk trim and the hold rounds. Where a figure
+names ``release_1_0``, the power, drop and scan figures, those changes do
+not reach it. These points are open:
 
 * DRC of the top was judged on 337 of the 1,682 windows of 10 um that
   sign-off drew. The other windows were not checked.
-* The final top's eight slice clock pins see 201.6 to 218.7 ps at SS,
-  17.1 ps apart against the plan's budget of 10 ps (no limit is set on
-  that item); the block's skew is 62.7 ps against its limit of 100 ps.
+* In the final revision the worst hold at the block's level is +5.0 ps, at
+  SS in scan shift, on the register port's acknowledge synchronizer
+  between the ``core_clk`` and ``cfg_clk`` trees.

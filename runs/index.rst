@@ -227,6 +227,18 @@ estimate.
      - 0
      - 0 judged
      - unchanged
+   * - ``release_1_0e``
+     - ab694eb
+     - release 1.0, one clean ``make signoff RELEASE=1``: all four
+       configurations PASS with the trunk trim in both tops, slice pins
+       0.6 and 5.7 ps apart at SS; every own check of both revisions
+       passes with 12 bad inputs caught in each self-test
+     - +150.5 and +122.6 slices, +47.5 and +47.4 tops
+     - 0
+     - +6.3 and +6.2 slices (FF), +2.1 (FF) and +5.0 (SS, shift) tops
+     - 0
+     - 0 judged
+     - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
 
 Sizing
 ------

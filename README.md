@@ -20,7 +20,7 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.0 is commit ce14c76, from run [release_1_0d](runs/release_1_0d.rst),
+Release 1.0 is commit ab694eb, from run [release_1_0e](runs/release_1_0e.rst),
 which rebuilt both revisions at both levels from one clean checkout with
 `make signoff RELEASE=1` and ran `signoff run --release` on all four
 configurations and every own check of both revisions:
@@ -32,52 +32,55 @@ configurations and every own check of both revisions:
 - `lobelia_dpi_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
   pin order against the base top, signed off.
 
-Every own check of both revisions passed in that run, with its self-test:
-four-state simulation, SLVT share, flat utilization, channels, flat clock
-insertion and skew, IR sum, scan shift of every chain, and flat timing in
-both modes at every corner. `signoff/pending` is empty.
+Every own check of both revisions passed in that run, with its self-test
+(12 bad inputs each): four-state simulation, SLVT share, flat utilization,
+channels, flat clock insertion and skew, IR sum, scan shift of every chain,
+and flat timing in both modes at every corner. `signoff/pending` is empty.
 
-Commit ce14c76 replaces commit a754937 (run `release_1_0c`), which signed
-off every level too, but whose final slice's worst byte loop path was
-2.1 ps longer than the base's (review R27). Each setup repair of the final
-slice now bounds the loop by the base's routed figure, and the final loop
-is 12.9 ps shorter than the base's. The other databases of both revisions
-came out byte for byte as in `release_1_0c`. Two earlier release runs each
-left a level open. In `release_1_0`
-(commit d71cc47) the final top missed hold in scan shift after its hold
-round's router moved the top's clock trunk (review R24); the rounds now
-route only the nets that they changed, in a session that holds every other
-wire. In `release_1_0b` (commit bbde019) that session's router left two
-corner spacing markers against held wires in the base top (review R25),
-and the final pair's flat timing missed hold by 2.3 ps at a reset input
-whose flat budget counts from a reference 7.1 ps earlier than the top's own
-(review R26). Commit a754937 checks each round's routes against every
-neighbour in a session of their own and routes a net that breaks a rule
-again, and repairs input port paths with 10 ps more hold. All figures below
-are from `release_1_0d`, commit ce14c76.
+Commit ab694eb replaces commit ce14c76 (run `release_1_0d`), which signed
+off every level too, but whose final top's eight slice clock pins were
+17.1 ps apart at SS, over the plan's budget of 10 ps (review R28). Each
+top's flow now trims its trunk's column buffers by threshold flavour on
+the routed database, ahead of the hold rounds, and the pins are 5.7 ps
+apart at SS and 8.0 ps at FF in the final top, 0.6 and 4.2 ps in the base
+top. The slices and both routed tops came out byte for byte as in
+`release_1_0d`. Earlier release runs each left something open. In
+`release_1_0` (commit d71cc47) the final top missed hold in scan shift
+after its hold round's router moved the top's clock trunk (review R24); the
+rounds now route only the nets that they changed, in a session that holds
+every other wire. In `release_1_0b` (commit bbde019) that session's router
+left two corner spacing markers against held wires in the base top (review
+R25), and the final pair's flat timing missed hold by 2.3 ps at a reset
+input whose flat budget counts from a reference 7.1 ps earlier than the
+top's own (review R26); each round's routes are now checked against every
+neighbour, and input port paths are repaired with 10 ps more hold. In
+`release_1_0c` (commit a754937) the final slice's worst byte loop path was
+2.1 ps longer than the base's (review R27); each setup repair of the final
+slice now bounds the loop by the base's routed figure. All figures below
+are from `release_1_0e`, commit ab694eb.
 
-| Target | Limit | Base revision (release_1_0d) | Final revision (release_1_0d) |
+| Target | Limit | Base revision (release_1_0e) | Final revision (release_1_0e) |
 |---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
 | Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps |
 | Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps |
-| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.3 ps |
-| Hold of the top, extracted | no negative slack | `func` and `shift` +2.4 ps FF | `func` and `shift` +8.1 ps FF |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +46.0 ps SS, hold +2.4 ps FF | setup +34.9 ps SS, hold +6.7 ps FF |
+| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.4 ps |
+| Hold of the top, extracted | no negative slack | `func` and `shift` +2.1 ps FF | `shift` +5.0 ps SS, `func` +7.6 ps FF |
+| Flat timing, both modes, SS, TT, FF | no negative slack | setup +50.6 ps SS, hold +2.1 ps FF | setup +38.0 ps SS, hold +5.0 ps SS (`shift`) |
 | Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps from the bank clock pin (418.4 ps from read data) | 645.3 ps (405.5 ps) |
 | Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 215.1 to 224.7 ps | 201.6 to 218.7 ps (17.1 ps apart, over the budget) |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 52.1 ps | 466.1 ps and 62.7 ps |
-| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 35.8 ps | slice 37.1 ps, top 31.3 ps |
-| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.6 ps |
+| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 224.4 to 225.0 ps | 209.9 to 215.6 ps |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 42.8 ps | 466.2 ps and 54.5 ps |
+| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 41.0 ps | slice 37.1 ps, top 35.4 ps |
+| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.9 ps |
 | SLVT share | at most 28% | 8.29% flat | 7.10% flat |
 | Flat utilization | 50% base, about 54% final | 50.29% | 52.19% |
 | Channels between slices | at most 12 um | 11.88 um | 11.88 um |
 | Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change |
 | Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% |
 | DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,287 flat | 29,090 a slice, 260,355 flat |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,292 flat | 29,090 a slice, 260,354 flat |
 | Power, sign-off workload | none | 476.5 mW | 478.7 mW |
 | Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
@@ -88,16 +91,20 @@ of 156 in a slice), and the other windows were not checked.
 
 Closed:
 
-- The specification with the review's findings R1 to R27 and their tests or
+- The specification with the review's findings R1 to R28 and their tests or
   runs, the reference model, the full-size RTL and the self-checking
   testbench (twelve runs), constraints for both levels and both modes.
-- Release 1.0 (run `release_1_0d`, commit ce14c76): both revisions rebuilt
+- Release 1.0 (run `release_1_0e`, commit ab694eb): both revisions rebuilt
   at every level from one clean checkout with `make signoff RELEASE=1`, and
   every level of both revisions signed off in that one run, the final
   revision in the base's outlines and pins.
 - The final slice's worst byte loop path is no longer than the base's
-  (645.3 against 658.2 ps at SS, review R27, run `release_1_0d`): each of
+  (645.3 against 658.2 ps at SS, review R27, run `release_1_0e`): each of
   its setup repairs bounds every loop path by the base's routed figure.
+- The eight slice clock pins of each top are within the plan's 10 ps at SS
+  and FF (review R28, run `release_1_0e`): 0.6 and 4.2 ps apart in the base
+  top, 5.7 and 8.0 ps in the final top, after the trunk trim. In
+  `release_1_0d` the final top's were 17.1 ps apart at SS.
 - The final top's pins, pin order and outline equal the base top's
   (review R22), and every clock tree pin of both levels and both revisions
   is within 60 ps at SS, TT and FF (review R23).
@@ -109,23 +116,13 @@ Closed:
   the RTL, where `scan_en` reaches nothing but the clock gates; its netlist
   form, the test enable of the slice's largest clock gate inverted, makes
   the scan shift simulation fail on every slice chain (the self-test's
-  twelfth bad input, from commit 77e68f2, run on the databases of
-  `release_1_0d`).
+  twelfth bad input, run in `release_1_0e`).
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF for each corner and SDC for each mode of each level and revision,
   run on the release build of both revisions.
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- In release 1.0 the final top's eight slice clock pins are 17.1 ps apart
-  at SS (201.6 to 218.7 ps), over the plan's budget of 10 ps for that item,
-  which has no limit; the block's skew, 62.7 ps, is within its limit of
-  100 ps. Since commit 6e5538e the flow trims the trunk's column buffers by
-  threshold flavour on the routed top (review R28). On copies of
-  `release_1_0d`'s routed tops that gave 5.7 ps at SS and 8.0 ps at FF in
-  the final top, which then passed sign-off, and 0.6 and 4.7 ps in the
-  base top (run [trunk_trim](runs/trunk_trim.rst)). No release run has the
-  trim yet, so release 1.0 does not include it.
 - The hold rounds' route check (review R25) reports corner spacing
   markers that sign-off does not, between nets that no round routed; it
   acts only on markers that touch a net that the round routed, so such a
