@@ -184,6 +184,16 @@ SS
 Clock slew at every tree pin, SS    45.9 ps                     49.9 ps (``clock_column_1/A``)
 =================================== =========================== ===========================
 
+The worst clock slew at a clock pin of each top, by clock and corner,
+from the clock check::
+
+    base   ss core_clk 41.0 ps at u_slice_6/core_clk                      cfg_clk 24.4 ps at u_regs.front_wdata_q[20]_reg/CLK
+           tt core_clk 30.1 ps at u_slice_6/core_clk                      cfg_clk 18.2 ps at u_regs.front_wdata_q[24]_reg/CLK
+           ff core_clk 26.1 ps at u_meta_merge.column_data_q[212]_reg/CLK  cfg_clk 15.2 ps at u_regs.front_wdata_q[24]_reg/CLK
+    final  ss core_clk 35.4 ps at u_slice_6/core_clk                      cfg_clk 28.2 ps at load_field[10]_reg/CLK
+           tt core_clk 25.8 ps at u_slice_6/core_clk                      cfg_clk 22.9 ps at load_field[10]_reg/CLK
+           ff core_clk 21.1 ps at u_slice_6/core_clk                      cfg_clk 20.4 ps at load_field[10]_reg/CLK
+
 At FF the flow's final clock report, on the flow's own extraction, gives
 the slice pins 4 to 5 ps later than the clock check (147.3 to 151.9 ps
 base, 136.9 to 144.9 ps final), with the same spread. Every other own
@@ -221,6 +231,26 @@ final slice's ``meta_valid`` output, for one::
     SS  meta_valid cell_rise first row: 403.58405,408.08469,415.91983,430.77109,...
     TT  meta_valid cell_rise first row: 290.35263,293.27557,298.36957,308.01965,...
     FF  meta_valid cell_rise first row: 226.26636,228.32526,231.91106,238.69168,...
+
+More DRC windows
+----------------
+
+Sign-off's drc check runs the deck on a sample of each die's 10 um windows,
+and ``--seed`` draws another sample. After the run, on this build's GDS,
+``signoff run CONFIG --only drc --seed N --out build/signoff_review/...``
+drew six more samples of each slice (seeds 1 to 6, at ``-j 2``) and one
+more of each top (seed 1, at ``-j 4``, 68 minutes each). Every draw
+passed, with no judged marker::
+
+    dpi_slice          seeds 1 to 6   PASS  drc  3 of 3 items passed, 531 to 662 s each, 36 of 156 windows each
+    dpi_slice_final    seeds 1 to 6   PASS  drc  3 of 3 items passed, 553 to 707 s each, 36 of 156 windows each
+    lobelia_dpi        seed 1         PASS  drc  3 of 3 items passed, 4070 s, 337 of 1682 windows
+    lobelia_dpi_final  seed 1         PASS  drc  3 of 3 items passed, 4102 s, 337 of 1682 windows
+
+The draws overlap, and the windows that they cover together were not
+counted: the cuts that the check writes do not name their window. A
+count by the cuts' shapes placed some cuts of one draw in the same window
+and was dropped.
 
 Before and after
 ----------------
@@ -269,7 +299,9 @@ What failed or was not checked
 - The final top's worst hold, +5.0 ps at SS in scan shift, stands on
   the hold rounds' margin of 5 ps, with nothing more in hand.
 - DRC was judged on the windows that sign-off drew: 337 of 1,682 at each
-  top, 36 of 156 in each slice.
+  top, 36 of 156 in each slice, and after the run on one more draw of each
+  top and six more of each slice, all passing. The windows that no draw
+  covered were not checked, and how many they are was not counted.
 - The route check of the hold rounds acts only on markers that touch a
   net that the round routed. The base top's first shift round found 10 on
   its 158 routed nets, then 1, then none, and whether sign-off would
