@@ -10,8 +10,8 @@ or the flow run that covers the finding. Run records are in ``runs/``.
 Findings R1 to R9 come from the first reading of the plan. R10 to R14 come
 from a second reading of the plan and the requirements, in which no
 simulation was run. R15 to R28 come from the sign-off runs of the base
-revision and from the work on the final revision, and were reviewed in the
-same way.
+revision and from the work on the final revision, and are entered in the
+same form, each with the case that failed.
 
 .. list-table::
    :header-rows: 1
