@@ -19,6 +19,12 @@ module engine_miter (
   input  logic [7:0]       bank_write_word,
   input  logic [63:0]      bank_write_data,
   input  logic             record_stall,
+`ifdef DEPTH_LIMITS
+  input  logic [15:0][15:0] limits,
+  input  logic             walk,
+  input  logic [3:0]       walk_index,
+  input  logic [15:0]      largest_limit,
+`endif
   input  logic [3:0][63:0] bank_rd
 );
 
@@ -36,6 +42,8 @@ module engine_miter (
   logic [6:0] gold_finish_state;
   logic gold_finish_done;
   logic [3:0][73:0] gold_obligation;
+  logic [3:0] gold_depth_index;
+  logic [15:0] gold_depth_limit;
   logic gate_read_request;
   logic gate_read_start;
   logic [2:0] gate_read_slot;
@@ -50,6 +58,8 @@ module engine_miter (
   logic [6:0] gate_finish_state;
   logic gate_finish_done;
   logic [3:0][73:0] gate_obligation;
+  logic [3:0] gate_depth_index;
+  logic [15:0] gate_depth_limit;
 
   gold gold (
     .clk(clk),
@@ -70,6 +80,11 @@ module engine_miter (
     .bank_write_word(bank_write_word),
     .bank_write_data(bank_write_data),
     .record_stall(record_stall),
+`ifdef DEPTH_LIMITS
+    .depth_index(gold_depth_index),
+    .depth_limit(gold_depth_limit),
+    .largest_limit(largest_limit),
+`endif
     .read_request(gold_read_request),
     .read_start(gold_read_start),
     .read_slot(gold_read_slot),
@@ -112,6 +127,11 @@ module engine_miter (
     .bank_write_word(bank_write_word),
     .bank_write_data(bank_write_data),
     .record_stall(record_stall),
+`ifdef DEPTH_LIMITS
+    .depth_index(gate_depth_index),
+    .depth_limit(gate_depth_limit),
+    .largest_limit(largest_limit),
+`endif
     .read_request(gate_read_request),
     .read_start(gate_read_start),
     .read_slot(gate_read_slot),
@@ -135,6 +155,17 @@ module engine_miter (
     .\banks[3].ram.ram.obligation (gate_obligation[3])
   );
 
+`ifdef DEPTH_LIMITS
+  // Each copy reads the limit at its own index from the same sixteen
+  // registers, as the slice's read port does, and engine 0's port is lent to
+  // the walk for the largest limit after a write or a reset. The index is
+  // not compared: a reset of one cycle during an issue leaves select_q set,
+  // so the copy whose clock runs while idle reloads entry_q and drives
+  // another index while no entry is valid.
+  assign gold_depth_limit = limits[walk ? walk_index : gold_depth_index];
+  assign gate_depth_limit = limits[walk ? walk_index : gate_depth_index];
+
+`endif
   // The environment is what dpi_window_store guarantees: it grants its read
   // port only to an engine that requests it (store_grant.sby proves this).
   always @* assume (!read_grant || gold_read_request);

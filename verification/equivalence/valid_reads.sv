@@ -14,6 +14,10 @@ module valid_reads (
   input  logic [1:0]       scan_in,
   input  logic [63:0]      buffer_rd,
   input  logic [1:0][18:0] handshake,
+`ifdef DEPTH_LIMITS
+  input  logic [1:0][3:0]  index_first,
+  input  logic [1:0][3:0]  index_second,
+`endif
   input  logic [1:0][74:0] result_first,
   input  logic [1:0][74:0] result_second
 );
@@ -27,6 +31,12 @@ module valid_reads (
     .\in_store.buffer.ram.shared_rd (buffer_rd),
     .\in_engines[0].scan.handshake (handshake[0]),
     .\in_engines[1].scan.handshake (handshake[1]),
+`ifdef DEPTH_LIMITS
+    .\in_engines[0].scan.index_first (index_first[0]),
+    .\in_engines[1].scan.index_first (index_first[1]),
+    .\in_engines[0].scan.index_second (index_second[0]),
+    .\in_engines[1].scan.index_second (index_second[1]),
+`endif
     .\in_engines[0].scan.result_first (result_first[0]),
     .\in_engines[1].scan.result_first (result_first[1]),
     .\in_engines[0].scan.result_second (result_second[0]),

@@ -26,6 +26,11 @@ module dpi_engine
   input  logic [1:0]                         bank_write_bank,
   input  logic [7:0]                         bank_write_word,
   input  logic [WORD_W-1:0]                  bank_write_data,
+`ifdef DEPTH_LIMITS
+  output logic [3:0]                         depth_index,
+  input  logic [15:0]                        depth_limit,
+  input  logic [15:0]                        largest_limit,
+`endif
   input  logic                               record_stall,
   output logic                               record_valid,
   output logic [RECORD_W-1:0]                record_data,
@@ -39,7 +44,13 @@ module dpi_engine
   (* keep *) logic [18:0]  handshake;
   (* keep *) logic [74:0]  result_first;
   (* keep *) logic [74:0]  result_second;
+`ifdef DEPTH_LIMITS
+  (* keep *) logic [3:0]   index_first;
+  (* keep *) logic [3:0]   index_second;
+  (* keep *) logic [557:0] obligation;
+`else
   (* keep *) logic [541:0] obligation;
+`endif
 
   // Both copies share the handshakes. The record and the finish come from
   // result_second in the copy read with SECOND_COPY defined, so that the
@@ -51,8 +62,25 @@ module dpi_engine
   assign {record_data, finish_slot, finish_offset, finish_state, finish_done} = result_first;
 `endif
 
+`ifdef DEPTH_LIMITS
+  // The depth index may differ between the copies in every cycle, as it can
+  // in the engine miter, which reads each copy's limit from the same
+  // registers. The limit read is left out of the comparison for that reason,
+  // and the limit registers are compared with every other register.
+`ifdef SECOND_COPY
+  assign depth_index = index_second;
+`else
+  assign depth_index = index_first;
+`endif
+
+  // collect every input but the limit read for the comparison
+  assign obligation = {rst, scan_en, start_valid, start_slot, start_last_byte, read_grant, read_data,
+                       slot_flow, slot_offset, slot_state, slot_closes, byte_class, bank_write,
+                       bank_write_bank, bank_write_word, bank_write_data, largest_limit, record_stall};
+`else
   // collect every input for the comparison
   assign obligation = {rst, scan_en, start_valid, start_slot, start_last_byte, read_grant, read_data,
                        slot_flow, slot_offset, slot_state, slot_closes, byte_class, bank_write,
                        bank_write_bank, bank_write_word, bank_write_data, record_stall};
+`endif
 endmodule
