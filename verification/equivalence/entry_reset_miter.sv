@@ -21,7 +21,11 @@ module entry_reset_miter (
   // registers that differ between the copies
   logic                    gold_entry_valid, gate_entry_valid;
   logic [15:0]             gold_offset, gate_offset;
+`ifdef DEPTH_LIMITS
+  logic [47:0]             gold_record, gate_record;
+`else
   logic [15:0][47:0]       gold_report_queue, gate_report_queue;
+`endif
   logic [SLOTS-1:0][63:0]  gold_header, gate_header;
 
   // golden copy, for the invariants
@@ -38,12 +42,18 @@ module entry_reset_miter (
   logic [SLOTS-1:0][2:0]   order_queue;
   logic [2:0]              order_head, order_tail;
   logic [3:0]              order_count;
+`ifdef DEPTH_LIMITS
+  logic                    record_valid;
+  logic                    entry_valid;
+  logic [1:0][2:0]         context_slot;
+`else
   logic [3:0]              report_head, report_tail;
   logic [4:0]              report_count;
+`endif
   logic [1:0]              fetch_active, return_valid, word_valid, next_valid, byte_valid, class_valid, issue, read_valid;
   logic [1:0][2:0]         fetch_slot, return_slot, word_slot, next_slot, byte_slot, class_slot;
-  logic                    class_first, byte_first, word_first, return_first;
-  logic [2:0]              byte_pointer;
+  logic [1:0]              class_first, byte_first, word_first, return_first;
+  logic [1:0][2:0]         byte_pointer;
 
   // The pair asserts that every output and every register that both copies
   // share agree, and leaves out the four registers declared first above.
@@ -64,8 +74,18 @@ module entry_reset_miter (
     .\gate.engines[1].scan.entry_valid_q (gate_entry_valid),
     .\gold.engines[1].scan.offset_q (gold_offset),
     .\gate.engines[1].scan.offset_q (gate_offset),
+`ifdef DEPTH_LIMITS
+    .\gold.engines[1].scan.record_data_q (gold_record),
+    .\gate.engines[1].scan.record_data_q (gate_record),
+    .\gold.engines[1].scan.record_valid_q (record_valid),
+    .\gold.engines[0].scan.entry_valid_q (entry_valid),
+    .\gold.engines[0].scan.context_slot_q (context_slot[0]), .\gold.engines[1].scan.context_slot_q (context_slot[1]),
+`else
     .\gold.reporter.queue_q (gold_report_queue),
     .\gate.reporter.queue_q (gate_report_queue),
+    .\gold.reporter.head_q (report_head), .\gold.reporter.tail_q (report_tail),
+    .\gold.reporter.count_q (report_count),
+`endif
     .\gold.store.header_q (gold_header),
     .\gate.store.header_q (gate_header),
     .\gold.link_rst_q (link_rst), .\gold.store_rst_q (store_rst), .\gold.meta_rst_q (meta_rst),
@@ -77,8 +97,6 @@ module entry_reset_miter (
     .\gold.store.queue_tail_q (store_tail), .\gold.store.queue_count_q (store_count),
     .\gold.meta.order_q (order_queue), .\gold.meta.order_head_q (order_head),
     .\gold.meta.order_tail_q (order_tail), .\gold.meta.order_count_q (order_count),
-    .\gold.reporter.head_q (report_head), .\gold.reporter.tail_q (report_tail),
-    .\gold.reporter.count_q (report_count),
     .\gold.engines[0].scan.fetch_active_q (fetch_active[0]), .\gold.engines[1].scan.fetch_active_q (fetch_active[1]),
     .\gold.engines[0].scan.fetch_slot_q (fetch_slot[0]), .\gold.engines[1].scan.fetch_slot_q (fetch_slot[1]),
     .\gold.engines[0].scan.return_q (return_valid[0]), .\gold.engines[1].scan.return_q (return_valid[1]),
@@ -93,9 +111,11 @@ module entry_reset_miter (
     .\gold.engines[0].scan.class_slot_q (class_slot[0]), .\gold.engines[1].scan.class_slot_q (class_slot[1]),
     .\gold.engines[0].scan.issue_q (issue[0]), .\gold.engines[1].scan.issue_q (issue[1]),
     .\gold.engines[0].scan.read_valid_q (read_valid[0]), .\gold.engines[1].scan.read_valid_q (read_valid[1]),
-    .\gold.engines[1].scan.class_first_q (class_first), .\gold.engines[1].scan.byte_first_q (byte_first),
-    .\gold.engines[1].scan.word_first_q (word_first), .\gold.engines[1].scan.return_first_q (return_first),
-    .\gold.engines[1].scan.byte_pointer_q (byte_pointer)
+    .\gold.engines[0].scan.class_first_q (class_first[0]), .\gold.engines[1].scan.class_first_q (class_first[1]),
+    .\gold.engines[0].scan.byte_first_q (byte_first[0]), .\gold.engines[1].scan.byte_first_q (byte_first[1]),
+    .\gold.engines[0].scan.word_first_q (word_first[0]), .\gold.engines[1].scan.word_first_q (word_first[1]),
+    .\gold.engines[0].scan.return_first_q (return_first[0]), .\gold.engines[1].scan.return_first_q (return_first[1]),
+    .\gold.engines[0].scan.byte_pointer_q (byte_pointer[0]), .\gold.engines[1].scan.byte_pointer_q (byte_pointer[1])
   );
 
   // The slice starts in reset, and a reset at its port lasts at least
@@ -132,21 +152,32 @@ module entry_reset_miter (
 
   // An offset that differs is reloaded by the first byte of the next window
   // before any entry reads it.
-  logic head_valid, head_first;
-  assign head_valid = word_valid[1] || return_valid[1];
-  assign head_first = word_valid[1] ? word_first : return_first;
+  logic [1:0] head_valid, head_first, first_next;
+
+  for (genvar engine = 0; engine < 2; engine++) begin : heads
+    assign head_valid[engine] = word_valid[engine] || return_valid[engine];
+    assign head_first[engine] = word_valid[engine] ? word_first[engine] : return_first[engine];
+    // the next byte to issue is the first of a window
+    assign first_next[engine] = (!class_valid[engine] || class_first[engine])
+      && (class_valid[engine] || !byte_valid[engine] || byte_first[engine])
+      && (class_valid[engine] || byte_valid[engine] || !head_valid[engine]
+          || (head_first[engine] && byte_pointer[engine] == 3'd0))
+      && (class_valid[engine] || byte_valid[engine] || head_valid[engine] || !fetch_active[engine]);
+  end
 
   always @* begin
-    assert (head_valid || byte_pointer == 3'd0);
+    assert (head_valid[1] || byte_pointer[1] == 3'd0);
     if (gold_offset != gate_offset) begin
       assert (!gold_entry_valid && !read_valid[1]);
-      assert (!class_valid[1] || class_first);
-      assert (class_valid[1] || !byte_valid[1] || byte_first);
-      assert (class_valid[1] || byte_valid[1] || !head_valid || (head_first && byte_pointer == 3'd0));
-      assert (class_valid[1] || byte_valid[1] || head_valid || !fetch_active[1]);
+      assert (first_next[1]);
     end
   end
 
+`ifdef DEPTH_LIMITS
+  // A record that differs is not valid, and the next record candidate
+  // reloads it.
+  always @* if (gold_record != gate_record) assert (!record_valid);
+`else
   // A record that differs is outside the live part of the reporter's queue.
   logic [REPORT_DEPTH-1:0][3:0] report_distance;
   for (genvar index = 0; index < REPORT_DEPTH; index++) begin : records
@@ -159,6 +190,7 @@ module entry_reset_miter (
       if (gold_report_queue[index] != gate_report_queue[index])
         assert ({1'b0, report_distance[index]} >= report_count);
   end
+`endif
 
   // A header that differs is not loaded since the reset, and every slot that
   // the store, the metadata update or an engine holds is loaded.
@@ -192,11 +224,37 @@ module entry_reset_miter (
     end
   end
 
+`ifdef DEPTH_LIMITS
+  // An abandoned window's finish reads the state in its slot header, so the
+  // window context must point to a loaded header. Track the engines that
+  // have issued the first byte of a window since the reset.
+  logic [1:0] context_valid_q = '0;
+  always @(posedge clk)
+    for (int engine = 0; engine < 2; engine++)
+      context_valid_q[engine] <= !engine_rst[engine]
+        && (context_valid_q[engine] || (issue[engine] && class_first[engine]));
+
+  always @* begin
+    assert (!entry_valid || context_valid_q[0]);
+    assert (!gold_entry_valid || context_valid_q[1]);
+    for (int engine = 0; engine < 2; engine++) begin
+      assert (head_valid[engine] || byte_pointer[engine] == 3'd0);
+      assert (!read_valid[engine] || context_valid_q[engine]);
+      assert (!context_valid_q[engine] || loaded_q[context_slot[engine]]);
+      assert (context_valid_q[engine] || first_next[engine]);
+    end
+  end
+
+`endif
   // reach each difference, the last three after the reset
   always @* begin
     cover (gold_entry_valid != gate_entry_valid);
     cover (!in_reset && gold_offset != gate_offset);
+`ifdef DEPTH_LIMITS
+    cover (!in_reset && gold_record != gate_record);
+`else
     cover (!in_reset && gold_report_queue != gate_report_queue);
+`endif
     cover (!in_reset && gold_header != gate_header);
   end
 endmodule
