@@ -74,6 +74,10 @@ $(CHECKS_FINAL) check-selftest-final: %-final:
 	@$(MAKE) --no-print-directory $(CHECK_FINAL) $*
 
 # Equivalence proofs of the sign-off mutant survivors (doc/verification.rst)
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-final
 mutant-proofs:
 	scripts/check_mutant_proofs.sh $(BUILD)/mutant_proofs
+
+# the same proofs on the patched RTL of the final revision
+mutant-proofs-final: final-src
+	scripts/check_mutant_proofs.sh --rtl $(BUILD)/final/src/rtl $(BUILD)/mutant_proofs_final

@@ -5,30 +5,72 @@ cd "$(dirname "$0")/.."
 repo=$(pwd)
 
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-  selftest=1
-  shift
-fi
+rtl=${MUTANT_PROOFS_RTL:-rtl}
+while [ $# -gt 0 ]; do
+  case $1 in
+    --selftest) selftest=1; shift ;;
+    --rtl) rtl=${2:?--rtl needs a folder}; shift 2 ;;
+    *) break ;;
+  esac
+done
 work=${1:-${MUTANT_PROOFS_DIR:-build/mutant_proofs}}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 eq_dir=$repo/verification/equivalence
 timeout_s=${MUTANT_PROOF_TIMEOUT:-1800}
 
+if [ ! -f "$rtl/dpi_slice.sv" ]; then
+  echo "FAILED: $rtl holds no slice RTL"
+  exit 1
+fi
+rtl=$(cd "$rtl" && pwd)
+
+# The final revision's engine has depth limit ports, so the proofs whose
+# miter differs there run from their *_final.sby files.
+variant=
+revision=base
+if [ -f "$rtl/dpi_depth_limits.sv" ]; then
+  variant=_final
+  revision=final
+fi
+if [ $selftest -eq 1 ]; then
+  echo "self-test of the mutant proofs, $revision revision: RTL $rtl, work $work"
+else
+  echo "mutant proofs, $revision revision: RTL $rtl, work $work"
+fi
+
+# read the slice's files from the design description beside the RTL
+slice_json=$(dirname "$rtl")/designs/dpi_slice.json
+slice_files=$(python3 - "$slice_json" <<'EOF'
+import json
+import sys
+
+for path in json.load(open(sys.argv[1]))["files"]:
+    if not path.startswith("rtl/"):
+        sys.exit(f"{sys.argv[1]}: {path} is not under rtl/")
+    print(path.removeprefix("rtl/"))
+EOF
+) || {
+  echo "FAILED: no slice file list in $slice_json"
+  exit 1
+}
+
 export EQ_DIR=$eq_dir REPO_DIR=$repo
 export TMPDIR=${TMPDIR:-/tmp}
 
 status=0
 
-# copy NAME SUBDIR [FILE OLD NEW]: golden or mutated RTL for one proof
+# copy NAME SUBDIR [FILE OLD NEW]: golden or mutated RTL for one proof, with
+# the slice's file list for read_slang -F
 copy() {
   local name=$1 sub=$2
   shift 2
-  "$eq_dir/mutate.py" "$repo/rtl" "$work/$name/$sub" "$@" || {
+  "$eq_dir/mutate.py" "$rtl" "$work/$name/$sub" "$@" || {
     echo "FAILED $name: cannot apply the mutation to $sub"
     status=1
     return 1
   }
+  printf '%s\n' "$slice_files" > "$work/$name/$sub/slice.f"
 }
 
 # prove NAME SBY [TASK]: run one proof and print its result line
@@ -86,7 +128,7 @@ else
     "assign finish_hit[engine] = finish_valid[engine] && finish_slot[engine] == 3${q}(slot);" \
     "assign finish_hit[engine] = finish_slot[engine] == 3${q}(slot);"
 fi
-prove valid_reads valid_reads.sby $valid_task
+prove valid_reads valid_reads$variant.sby $valid_task
 
 copy m1_gate_enable gold
 if [ $selftest -eq 0 ]; then
@@ -96,7 +138,7 @@ else
   copy m1_gate_enable gate dpi_engine.sv 'assign gate_enable = rst | busy | start_valid | bank_write;' \
     'assign gate_enable = rst | busy | bank_write;'
 fi
-prove m1_gate_enable m1_gate_enable.sby
+prove m1_gate_enable m1_gate_enable$variant.sby
 
 copy m5_scan_enable gold
 if [ $selftest -eq 0 ]; then
@@ -108,7 +150,7 @@ else
       'assign gate_enable = rst | busy | start_valid | bank_write;' 'assign gate_enable = rst | busy | bank_write;' &&
     rm -rf "$work/m5_scan_enable/gate" && mv "$work/m5_scan_enable/gate.2" "$work/m5_scan_enable/gate"
 fi
-prove m5_scan_enable m5_scan_enable.sby
+prove m5_scan_enable m5_scan_enable$variant.sby
 
 # survivor 6: the window buffer written on the falling edge
 if [ $selftest -eq 0 ]; then
@@ -183,7 +225,7 @@ else
   entry_task=selftest
   copy m3_entry_reset gate "${engine_one[@]}" dpi_engine.sv "entry_valid_q <= 1${q}b0;" "entry_valid_q <= MUTATED;"
 fi
-prove m3_entry_reset m3_entry_reset.sby $entry_task
+prove m3_entry_reset m3_entry_reset$variant.sby $entry_task
 
 # Reach each difference that the invariants of survivor 3 bound. The
 # self-test gives the covers two golden copies, in which none is reached.
@@ -193,6 +235,6 @@ if [ $selftest -eq 0 ]; then
 else
   copy m3_entry_cover gate "${engine_one[@]}"
 fi
-prove m3_entry_cover m3_entry_reset.sby cover
+prove m3_entry_cover m3_entry_reset$variant.sby cover
 
 exit $status
