@@ -206,8 +206,10 @@ same form, each with the case that failed.
        netlist the same mutation, the test enable of the slice's largest
        clock gate inverted, makes the scan shift simulation fail on every
        slice chain.
-     - ``make mutant-proofs`` (eleven proofs, all proved), and the
-       ``scan_shift_gate_enable`` case of ``check-selftest``.
+     - ``make mutant-proofs`` (eleven proofs, all proved), the same proofs
+       on the final revision's RTL by ``make mutant-proofs-final`` (all
+       proved), and the ``scan_shift_gate_enable`` case of
+       ``check-selftest``.
    * - R19
      - With every byte a match and ``match_ready`` low, both engines of a
        slice fill the record queue, and a registered stall flag lets one
@@ -353,7 +355,9 @@ Final revision cases
 
 Each case of the final revision is a test of its bench, run in the run
 named (``+test`` lists the tests in order). Results are those of the final
-bench at commit 42ba314 and of the final slice's sign-off bench.
+bench at commit 42ba314 and of the final slice's sign-off bench. The last
+row is not a bench run but the equivalence proofs of the survivors that the
+final revision's mutant draws left, run at commit 02ca073.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +391,6 @@ bench at commit 42ba314 and of the final slice's sign-off bench.
    * - Every base test with the limits at their maximum
      - the other runs
      - pass
+   * - The final draws' mutant survivors decided on the final RTL
+     - ``make mutant-proofs-final``
+     - 11 of 11 proved

@@ -111,11 +111,13 @@ Closed:
 - The final top's pins, pin order and outline equal the base top's
   (review R22), and every clock tree pin of both levels and both revisions
   is within 60 ps at SS, TT and FF (review R23).
-- Mutant survivors (review R18): every survivor of both draws is proved
-  equivalent by `make mutant-proofs` (eleven proofs, all proved in 34
-  minutes on commit 1403563, each seen to fail on a bad input in its
-  self-test), or changes only what the specification leaves free.
-  `make signoff` does not run them. The test enable survivor is proved on
+- Mutant survivors (review R18): every survivor of both draws of each
+  revision is proved equivalent on that revision's own RTL, or changes only
+  which engine takes a window, which the specification leaves free.
+  `make mutant-proofs` runs the eleven proofs on the base RTL and
+  `make mutant-proofs-final` on the patched final RTL. All 22 were proved
+  on commit 02ca073 (22 and 26 minutes), and each proof fails on a bad
+  input in its self-test. `make signoff` does not run them. The test enable survivor is proved on
   the RTL, where `scan_en` reaches nothing but the clock gates; its netlist
   form, the test enable of the slice's largest clock gate inverted, makes
   the scan shift simulation fail on every slice chain (the self-test's
@@ -203,6 +205,8 @@ and sign-off reports, writing into `build/checks_final`.
 `make check-selftest-final`, `make flat-timing-final` and
 `make flat-timing-fails-final` are the final revision's self-test and flat
 timing. Like the base checks, they start no flow stage, and a missing input
-fails them.
+fails them. `make mutant-proofs` and `make mutant-proofs-final` run the
+equivalence proofs of the mutant survivors on each revision's RTL, in about
+half an hour each, and fail unless every proof is proved.
 
 Results are written under `build/`, which you can point at any folder.
