@@ -297,8 +297,8 @@ names ``release_1_0``, the power, drop and scan figures, those changes do
 not reach it. These points are open:
 
 * DRC of the top was judged on the 10 um windows that sign-off drew: 337
-  of 1,682 in the release run and 337 more in a second draw, which overlap.
-  The windows that neither draw covered were not checked.
+  of 1,682 in the release run and 337 more in each of four further draws,
+  which overlap. The windows that no draw covered were not checked.
 * In the final revision the worst hold at the block's level is +5.0 ps, at
   SS in scan shift, on the register port's acknowledge synchronizer
   between the ``core_clk`` and ``cfg_clk`` trees.

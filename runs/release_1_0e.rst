@@ -238,14 +238,23 @@ More DRC windows
 Sign-off's drc check runs the deck on a sample of each die's 10 um windows,
 and ``--seed`` draws another sample. After the run, on this build's GDS,
 ``signoff run CONFIG --only drc --seed N --out build/signoff_review/...``
-drew six more samples of each slice (seeds 1 to 6, at ``-j 2``) and one
-more of each top (seed 1, at ``-j 4``, 68 minutes each). Every draw
-passed, with no judged marker::
+drew six more samples of each slice (seeds 1 to 6, at ``-j 2``) and four
+more of each top (seeds 1 to 4, at ``-j 4``, two draws side by side, 68 to
+90 minutes each). Every draw passed, with no judged marker::
 
     dpi_slice          seeds 1 to 6   PASS  drc  3 of 3 items passed, 531 to 662 s each, 36 of 156 windows each
     dpi_slice_final    seeds 1 to 6   PASS  drc  3 of 3 items passed, 553 to 707 s each, 36 of 156 windows each
     lobelia_dpi        seed 1         PASS  drc  3 of 3 items passed, 4070 s, 337 of 1682 windows
+    lobelia_dpi        seed 2         PASS  drc  3 of 3 items passed, 4444 s, 337 of 1682 windows
+    lobelia_dpi        seed 3         PASS  drc  3 of 3 items passed, 4539 s, 337 of 1682 windows
+    lobelia_dpi        seed 4         PASS  drc  3 of 3 items passed, 5416 s, 337 of 1682 windows
     lobelia_dpi_final  seed 1         PASS  drc  3 of 3 items passed, 4102 s, 337 of 1682 windows
+    lobelia_dpi_final  seed 2         PASS  drc  3 of 3 items passed, 4455 s, 337 of 1682 windows
+    lobelia_dpi_final  seed 3         PASS  drc  3 of 3 items passed, 4564 s, 337 of 1682 windows
+    lobelia_dpi_final  seed 4         PASS  drc  3 of 3 items passed, 5420 s, 337 of 1682 windows
+
+Seeds 2 to 4 of the tops ran the day after the release run, from the
+release checkout (commit ab694eb) on the same GDS.
 
 The draws overlap, and the windows that they cover together were not
 counted: the cuts that the check writes do not name their window. A

@@ -87,10 +87,10 @@ are from `release_1_0e`, commit ab694eb.
 | Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% |
 
 DRC is judged on the windows that sign-off draws (337 of 1,682 at a top, 36
-of 156 in a slice). After the release run, sign-off's drc check drew one
-more sample of each top and six more of each slice with `--seed` on the
-release build, and every draw passed (run `release_1_0e`). The windows that
-no draw covered were not checked.
+of 156 in a slice). After the release run, sign-off's drc check drew four
+more samples of each top and six more of each slice with `--seed` on the
+release build, and every draw passed (run `release_1_0e`). The draws
+overlap, and the windows that no draw covered were not checked.
 
 Closed:
 
