@@ -132,6 +132,12 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
   markers that sign-off does not, between nets that no round routed; it
   acts only on markers that touch a net that the round routed, so such a
   marker could make a round route a net again without need.
+- Hold passes with little margin at the top: +2.1 ps at FF in the base top
+  (`link_data[177]` into the register port's read data) and +5.0 ps at SS
+  in scan shift in the final top (the acknowledge synchronizer), both in
+  `release_1_0e`.
+- The mutant survivors that change only which engine takes a window (three
+  in the base draws, two in the final) stay survivors.
 
 ## RTL freeze
 
