@@ -3,7 +3,10 @@
 # units: ps and fF
 
 # core clock
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The period is set once, here for the 900 MHz grade. The speed grade's
+# constraints/speed_1g.sdc, read ahead of this file, sets 1000 ps instead.
+if {![info exists ::core_period_ps]} { set ::core_period_ps 1111 }
+create_clock -name core_clk -period $::core_period_ps [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -29,8 +32,10 @@ set_load 5 $link_outputs
 # top keeps 450 ps on each side of the link: its register's clock to output
 # (60), up to 470 um of buffered wire (290), the column's fan-out to two
 # slices or 2-to-1 merge (40), setup (30) and 30 spare. The slice has 631 ps
-# from its pin to its register, or from its register to its pin. Minimum
-# delays are 0, since the top's registers are clocked with the slice's.
+# from its pin to its register, or from its register to its pin. The top's
+# side stays 450 ps in the 1.0 GHz grade, which leaves the slice 520 ps.
+# Minimum delays are 0, since the top's registers are clocked with the
+# slice's.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 450 $link_inputs

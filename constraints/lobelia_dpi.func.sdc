@@ -2,7 +2,12 @@
 # Units are those of the ASAP7 libraries: ps and fF.
 
 # core clock
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The period is set once, here for the 900 MHz grade. The speed grade's
+# constraints/speed_1g.sdc, read ahead of this file, sets 1000 ps instead,
+# and every bound below that is one core period follows it.
+if {![info exists ::core_period_ps]} { set ::core_period_ps 1111 }
+set core_period $::core_period_ps
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -72,7 +77,7 @@ set_output_delay {*}$cfg -min 0 $register_out
 # own two-flop synchronizer, so it has no input delay. Bound the path from the
 # port to one period of its clock and drop the hold check, which a
 # synchronizer does not need.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
@@ -83,7 +88,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # handshake that qualifies them is high. Bound every path between the two
 # clocks to one period of the capturing clock, so that the data settles before
 # its qualifier leaves the synchronizer, and drop the hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
@@ -96,9 +101,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # repair of the shift paths, and sign-off holds it low.
 set scan_data_in [get_ports {scan_in[*]}]
 set scan_data_out [get_ports {scan_out[*]}]
-set_max_delay 1111 -ignore_clock_latency -from $scan_data_in
+set_max_delay $core_period -ignore_clock_latency -from $scan_data_in
 set_false_path -hold -from $scan_data_in
-set_max_delay 1111 -ignore_clock_latency -to $scan_data_out
+set_max_delay $core_period -ignore_clock_latency -to $scan_data_out
 set_false_path -hold -to $scan_data_out
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$core 0 [get_ports scan_en]

@@ -44,16 +44,19 @@ proc set_wire_model {} {
   source $::kit_dir/setRC.tcl
 }
 
-# Read an SDC and stop on any warning, so that a name that matches nothing
-# fails the flow instead of dropping a constraint.
-proc read_constraints {sdc} {
-  tee -variable ::sdc_messages -quiet [list read_sdc $sdc]
-  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $::sdc_messages]
-  foreach line $warnings { puts $line }
-  if {[llength $warnings]} {
-    error "constraints: $sdc gave [llength $warnings] warnings"
+# Read a mode's SDC files in order and stop on any warning, so that a name
+# that matches nothing fails the flow instead of dropping a constraint. The
+# speed grade names its period file ahead of the level's constraints.
+proc read_constraints {files} {
+  foreach sdc $files {
+    tee -variable ::sdc_messages -quiet [list read_sdc $sdc]
+    set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $::sdc_messages]
+    foreach line $warnings { puts $line }
+    if {[llength $warnings]} {
+      error "constraints: $sdc gave [llength $warnings] warnings"
+    }
+    puts "constraints: read $sdc"
   }
-  puts "constraints: read $sdc"
 }
 
 proc set_dont_use_cells {} {
