@@ -38,7 +38,7 @@ help:
 	@echo "     RELEASE=1                 signoff run --release, under which an open item fails"
 	@echo "     RECORD=1                  signoff run --record, which writes runs/signoff.csv"
 	@echo "make ci                        the checks that CI runs"
-	@echo "levels: dpi_slice lobelia_dpi dpi_slice_final lobelia_dpi_final"
+	@echo "levels: dpi_slice lobelia_dpi dpi_slice_final lobelia_dpi_final dpi_slice_1g lobelia_dpi_1g"
 
 # whole builds
 .PHONY: signoff ci
@@ -232,3 +232,4 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/final.mk
+include flow/speed_1g.mk

@@ -42,6 +42,11 @@ step lock signoff lock
 step bench-top signoff_step build/ci/bench_top signoff/lobelia_dpi.toml --only lock,design,bench
 step bench-slice signoff_step build/ci/bench_slice signoff/dpi_slice.toml --only lock,design,bench
 
+# the same for the 1.0 GHz speed grade, on its patched sources
+step src-1g make 1g-src
+step bench-top-1g signoff_step build/ci/bench_top_1g signoff/lobelia_dpi_1g.toml --only lock,design,bench
+step bench-slice-1g signoff_step build/ci/bench_slice_1g signoff/dpi_slice_1g.toml --only lock,design,bench
+
 # mutants and coverage
 step mutants signoff_step build/ci/mutants signoff/lobelia_dpi.toml --only mutants,coverage
 

@@ -1,0 +1,13 @@
+# lobelia_dpi 1.0 GHz speed grade settings
+
+# The die, grid and slice array are the base's, from the same settings,
+# and the pins are copied from the base's global placement, as in the final
+# revision. The slice is the speed grade's, whose views make names in
+# SLICE_ABSTRACT.
+source flow/lobelia_dpi/setup.tcl
+set pins_database build/lobelia_dpi/3_1_place_global.odb
+set slice_gds build/dpi_slice_1g/6_final.gds
+
+# constraints of the flow: the speed grade's period, then the top's
+set synth_period_ps 1000
+set sdc_func {constraints/speed_1g.sdc constraints/lobelia_dpi.func.sdc}
