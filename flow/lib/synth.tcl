@@ -43,6 +43,20 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers that a level names in keep_registers are kept apart. Synthesis
+# merges equal registers, which would fold parallel copies of a
+# synchronizer's last stage back into one flop. Each pattern must match.
+if {[info exists keep_registers]} {
+  flatten
+  foreach pattern $keep_registers {
+    select -set kept w:$pattern %ci1 t:\$dff %i
+    select -assert-min 1 @kept
+    setattr -set keep 1 @kept
+    puts "synth: keeping the registers of $pattern:"
+    select -list @kept
+  }
+}
+
 # generic synthesis, flattened
 synth -top $design -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -run fine: -noabc

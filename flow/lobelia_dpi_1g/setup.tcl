@@ -11,3 +11,7 @@ set slice_gds build/dpi_slice_1g/6_final.gds
 # constraints of the flow: the speed grade's period, then the top's
 set synth_period_ps 1000
 set sdc_func {constraints/speed_1g.sdc constraints/lobelia_dpi.func.sdc}
+
+# The three copies of the core reset's last stage, which gate the core
+# outputs at their pins, stay three flops.
+set keep_registers {u_core_reset.copies*copy_n}
