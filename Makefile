@@ -35,6 +35,8 @@ help:
 	@echo "make abstract-LEVEL            LEF and Liberty views of a hardened level"
 	@echo "     ABSTRACT_SOURCE=3_place   the same from the placed database"
 	@echo "make signoff                   every level to GDS, signoff run on each, and the own checks"
+	@echo "     REVISIONS='final 1g'      the revisions built beside the base (default both)"
+	@echo "make signoff-1g                the same for the base and the 1.0 GHz speed grade only"
 	@echo "     RELEASE=1                 signoff run --release, under which an open item fails"
 	@echo "     RECORD=1                  signoff run --record, which writes runs/signoff.csv"
 	@echo "make ci                        the checks that CI runs"
@@ -43,7 +45,12 @@ help:
 # whole builds
 .PHONY: signoff ci
 signoff:
-	THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD) bash scripts/signoff_all.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD) REVISIONS="$(REVISIONS)" bash scripts/signoff_all.sh
+
+# the base revision and the 1.0 GHz speed grade only
+.PHONY: signoff-1g
+signoff-1g:
+	THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD) REVISIONS=1g bash scripts/signoff_all.sh
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh

@@ -81,3 +81,21 @@ mutant-proofs:
 # the same proofs on the patched RTL of the final revision
 mutant-proofs-final: final-src
 	scripts/check_mutant_proofs.sh --rtl $(BUILD)/final/src/rtl $(BUILD)/mutant_proofs_final
+
+# 1.0 GHz speed grade, as the final revision, on its own sources, databases
+# and sign-off reports
+CHECK_1G := CHECK_DIR=$(BUILD)/checks_1g CHECK_SOURCE=$(BUILD)/1g/src CHECK_RTL=$(BUILD)/1g/src/rtl \
+  CHECK_SLICE_DB=$(BUILD)/dpi_slice_1g/6_final.odb CHECK_TOP_DB=$(BUILD)/lobelia_dpi_1g/6_final.odb \
+  CHECK_SLICE_REPORT=$(BUILD)/signoff/dpi_slice_1g/report.json \
+  CHECK_TOP_REPORT=$(BUILD)/signoff/lobelia_dpi_1g/report.json \
+  CHECK_SLICE_TIMING=$(BUILD)/dpi_slice_1g/abstract \
+  CHECK_SLICE_PLACED=$(BUILD)/dpi_slice_1g/3_place.odb CHECK_TOP_PLACED=$(BUILD)/lobelia_dpi_1g/3_place.odb
+CHECKS_1G := $(addsuffix -1g,check-xsim check-slvt check-utilization check-channels check-clock-tree \
+  check-ir-sum check-scan-shift)
+
+.PHONY: checks-1g check-selftest-1g $(CHECKS_1G)
+checks-1g: $(CHECKS_1G)
+
+check-xsim-1g check-selftest-1g: 1g-src
+$(CHECKS_1G) check-selftest-1g: %-1g:
+	@$(MAKE) --no-print-directory $(CHECK_1G) $*

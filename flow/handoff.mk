@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS := dpi_slice lobelia_dpi
-HANDOFF_SCRIPTS := $(FLOW_LIB) $(addprefix flow/lib/,top_open.tcl handoff.tcl handoff_sdc.tcl)
+HANDOFF_SCRIPTS := $(FLOW_LIB) $(addprefix flow/lib/,top_open.tcl handoff.tcl handoff_sdc.tcl) constraints/speed_1g.sdc
 
 # One OpenROAD session for a corner, for the revision, level and corner. The
 # slow session also writes the LEF and the netlist.
@@ -87,13 +87,19 @@ $(eval $(call handoff_rules,base,dpi_slice,dpi_slice,))
 $(eval $(call handoff_rules,base,lobelia_dpi,lobelia_dpi,$(SLICE_ABSTRACT)))
 $(eval $(call handoff_rules,final,dpi_slice,dpi_slice_final,))
 $(eval $(call handoff_rules,final,lobelia_dpi,lobelia_dpi_final,$(BUILD)/dpi_slice_final/abstract))
+# and the 1.0 GHz speed grade by dpi_slice_1g and lobelia_dpi_1g
+$(eval $(call handoff_rules,1g,dpi_slice,dpi_slice_1g,))
+$(eval $(call handoff_rules,1g,lobelia_dpi,lobelia_dpi_1g,$(BUILD)/dpi_slice_1g/abstract))
 
 # The final revision is built once one of its databases exists, and from
 # then on both must be complete.
 handoff_final_found := $(wildcard $(BUILD)/dpi_slice_final/6_final.odb $(BUILD)/lobelia_dpi_final/6_final.odb)
+handoff_1g_found := $(wildcard $(BUILD)/dpi_slice_1g/6_final.odb $(BUILD)/lobelia_dpi_1g/6_final.odb)
 
-.PHONY: handoff handoff-base handoff-final
+.PHONY: handoff handoff-base handoff-final handoff-1g
 handoff-base: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/base/$(level)/MANIFEST.txt)
 handoff-final: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/final/$(level)/MANIFEST.txt)
-handoff: handoff-base $(if $(handoff_final_found),handoff-final)
-	@$(if $(handoff_final_found),true,echo "handoff: no final revision database in $(BUILD), only the base views were built")
+handoff-1g: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/1g/$(level)/MANIFEST.txt)
+handoff: handoff-base $(if $(handoff_final_found),handoff-final) $(if $(handoff_1g_found),handoff-1g)
+	@$(if $(handoff_final_found),true,echo "handoff: no final revision database in $(BUILD), no final views were built")
+	@$(if $(handoff_1g_found),true,echo "handoff: no speed grade database in $(BUILD), no 1g views were built")

@@ -37,6 +37,13 @@ if {$level eq "lobelia_dpi"} {
 }
 set sdc constraints/$level.$mode.sdc
 if {![file isfile $sdc]} { fail "no constraints $sdc" }
+# A speed grade names its period file, which is read ahead of the
+# functional constraints.
+set sdc_files [list $sdc]
+if {$mode eq "func" && [info exists ::env(FLAT_PERIOD_SDC)] && $::env(FLAT_PERIOD_SDC) ne ""} {
+  if {![file isfile $::env(FLAT_PERIOD_SDC)]} { fail "no period file $::env(FLAT_PERIOD_SDC)" }
+  set sdc_files [list $::env(FLAT_PERIOD_SDC) $sdc]
+}
 
 # Take the cell flavours of both levels, and the SRAMs from the slice's
 # settings. The top's settings name the slice as a macro, which is not
@@ -145,7 +152,9 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $tag
 set ::env(SIGNOFF_ROLE) $role
 set ::clock_tree_built 1
-if {[catch { read_sdc $sdc } message]} { fail "$sdc: $message" }
+foreach file $sdc_files {
+  if {[catch { read_sdc $file } message]} { fail "$file: $message" }
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -163,7 +172,7 @@ if {$level eq "lobelia_dpi"} {
 # Read the parasitics again. The constraints asked for clock arrivals before
 # their set_load, and the reduced net models kept from then miss that load.
 read_parasitics
-note "constraints read from $sdc"
+note "constraints read from [join $sdc_files {, }]"
 
 # every driver of a load is annotated
 sta::redirect_string_begin

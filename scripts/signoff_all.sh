@@ -8,6 +8,10 @@ SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 # The final top's sign-off is the last long step, with little beside it.
 LAST_SIGNOFF_JOBS=${LAST_SIGNOFF_JOBS:-12}
 LOG_DIR=build/logs
+# revisions built beside the base: the final revision and the 1.0 GHz speed
+# grade unless REVISIONS names fewer
+REVISIONS=${REVISIONS:-final 1g}
+[ -n "$REVISIONS" ] || REVISIONS="final 1g"
 
 # A release compares its figures with runs/signoff.csv, so it cannot write it.
 if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
@@ -81,7 +85,8 @@ stages() {
 
 # Each chain of steps leaves its result in a file, for the steps that wait
 # on it.
-CHAINS="base_slice base_top base_top_pins base_slice_signoff final_slice final_slice_signoff"
+CHAINS="base_slice base_top base_top_pins base_slice_signoff"
+for suffix in $REVISIONS; do CHAINS="$CHAINS ${suffix}_slice ${suffix}_slice_signoff"; done
 for chain in $CHAINS; do rm -f "$LOG_DIR/$chain.status"; done
 
 record() {
@@ -151,61 +156,65 @@ base_slice_signoff() {
   step dpi_slice-signoff signoff_full signoff/dpi_slice.toml "$SIGNOFF_JOBS"
 }
 
-# The final slice is laid out in the base slice's outline, rows, pins and
-# grid, which its floorplan reads from the base slice's routed database.
-final_slice() {
-  local netlist=$1
-  [ "$netlist" -eq 0 ] || not_run "dpi_slice_final back end" "its synthesis failed" || return 1
-  passed base_slice || not_run "dpi_slice_final back end" "the base slice did not pass" || return 1
-  stages dpi_slice_final $BACK_END && step dpi_slice_final-abstract make abstract-dpi_slice_final THREADS="$THREADS"
+# A revision's slice is laid out in the base slice's outline, rows, pins
+# and grid, which its floorplan reads from the base slice's routed
+# database. The final revision (suffix final) and the 1.0 GHz speed grade
+# (suffix 1g) are built alike, each from its own patched sources.
+revision_slice() {
+  local suffix=$1
+  local netlist=$2
+  [ "$netlist" -eq 0 ] || not_run "dpi_slice_$suffix back end" "its synthesis failed" || return 1
+  passed base_slice || not_run "dpi_slice_$suffix back end" "the base slice did not pass" || return 1
+  stages "dpi_slice_$suffix" $BACK_END && step "dpi_slice_$suffix-abstract" make "abstract-dpi_slice_$suffix" THREADS="$THREADS"
 }
 
-final_slice_signoff() {
-  step dpi_slice_final-signoff signoff_full signoff/dpi_slice_final.toml "$SIGNOFF_JOBS"
+revision_slice_signoff() {
+  local suffix=$1
+  step "dpi_slice_$suffix-signoff" signoff_full "signoff/dpi_slice_$suffix.toml" "$SIGNOFF_JOBS"
 }
 
-# Final revision, one step at a time beside the base. Its slice runs beside
-# the base top's back end, and its sign-off beside the final top's, so that
-# at most two flows run at once.
-final_revision() {
+# One revision, one step at a time beside the base. Its slice runs beside
+# the base top's back end, and its sign-off beside its top's.
+revision() {
+  local suffix=$1
   local slice_netlist top_netlist
-  step final-src make final-src
-  step check-xsim-final make check-xsim-final
-  step dpi_slice_final-synth make synth-dpi_slice_final THREADS="$THREADS"
+  step "$suffix-src" make "$suffix-src"
+  step "check-xsim-$suffix" make "check-xsim-$suffix"
+  step "dpi_slice_$suffix-synth" make "synth-dpi_slice_$suffix" THREADS="$THREADS"
   slice_netlist=$?
-  step lobelia_dpi_final-synth make synth-lobelia_dpi_final THREADS="$THREADS"
+  step "lobelia_dpi_$suffix-synth" make "synth-lobelia_dpi_$suffix" THREADS="$THREADS"
   top_netlist=$?
 
-  # the final slice, then its sign-off beside the final top's back end
-  record final_slice final_slice $slice_netlist
-  if passed final_slice; then
-    record final_slice_signoff final_slice_signoff &
+  # the slice, then its sign-off beside the top's back end
+  record "${suffix}_slice" revision_slice "$suffix" $slice_netlist
+  if passed "${suffix}_slice"; then
+    record "${suffix}_slice_signoff" revision_slice_signoff "$suffix" &
   else
-    echo fail > "$LOG_DIR/final_slice_signoff.status"
-    not_run dpi_slice_final-signoff "the final slice did not pass"
+    echo fail > "$LOG_DIR/${suffix}_slice_signoff.status"
+    not_run "dpi_slice_$suffix-signoff" "the $suffix slice did not pass"
   fi
 
-  # final top, after its slice's abstract and GDS
-  local rest="lobelia_dpi_final back end, sign-off and checks"
+  # the top, after its slice's abstract and GDS
+  local rest="lobelia_dpi_$suffix back end, sign-off and checks"
   [ "$top_netlist" -eq 0 ] || not_run "$rest" "its synthesis failed" || return 1
-  passed final_slice || not_run "$rest" "the final slice did not pass" || return 1
+  passed "${suffix}_slice" || not_run "$rest" "the $suffix slice did not pass" || return 1
   passed base_top_pins || not_run "$rest" "the base top's global placement, which gives its pins, did not pass" || return 1
-  stages lobelia_dpi_final $BACK_END \
-    || not_run "lobelia_dpi_final sign-off and checks" "the final top did not pass" || return 1
+  stages "lobelia_dpi_$suffix" $BACK_END \
+    || not_run "lobelia_dpi_$suffix sign-off and checks" "the $suffix top did not pass" || return 1
 
-  # The checks that read only the final databases run beside the final
-  # top's sign-off, which starts from the base top's routed database.
+  # The checks that read only the revision's databases run beside its top's
+  # sign-off, which starts from the base top's routed database.
   local checks
-  database_checks -final &
+  database_checks "-$suffix" &
   checks=$!
-  passed final_slice_signoff
+  passed "${suffix}_slice_signoff"
   if passed base_top; then
-    step lobelia_dpi_final-signoff signoff_full signoff/lobelia_dpi_final.toml "$LAST_SIGNOFF_JOBS"
+    step "lobelia_dpi_$suffix-signoff" signoff_full "signoff/lobelia_dpi_$suffix.toml" "$LAST_SIGNOFF_JOBS"
   else
-    not_run lobelia_dpi_final-signoff "the base top did not pass"
+    not_run "lobelia_dpi_$suffix-signoff" "the base top did not pass"
   fi
   wait "$checks"
-  signoff_checks -final
+  signoff_checks "-$suffix"
 }
 
 # start both revisions, with the base RTL's own simulation
@@ -213,7 +222,9 @@ step check-xsim make check-xsim &
 record base_slice base_slice &
 record base_top base_top &
 record base_slice_signoff base_slice_signoff &
-final_revision &
+for suffix in $REVISIONS; do
+  revision "$suffix" &
+done
 
 # base top sign-off, then the checks on its databases
 if passed base_top; then
@@ -233,6 +244,7 @@ echo "steps and wall times (s):"
 cat "$STEPS"
 passed=$(grep -c ' pass ' "$STEPS")
 failed=$(grep -c ' FAIL ' "$STEPS")
-expected=63
+# 31 steps of the base, and 32 of each revision
+expected=$((31 + 32 * $(wc -w <<< "$REVISIONS")))
 echo "signoff: $passed passed, $failed failed, $expected steps expected"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -21,6 +21,12 @@ foreach corner $corners {
 # file holds the measured reference registers and plain values, so it needs
 # neither the flow's procs nor the database.
 set ::clock_tree_built 1
-read_constraints constraints/$design.$mode.sdc
+# The functional mode is the level's own list, which names a speed grade's
+# period file ahead of the constraints.
+if {$mode eq "func"} {
+  read_constraints $sdc_func
+} else {
+  read_constraints constraints/$design.$mode.sdc
+}
 write_sdc -no_timestamp $out_dir/$design.$mode.sdc
 puts "handoff: wrote $out_dir/$design.$mode.sdc"
