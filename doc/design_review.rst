@@ -350,6 +350,90 @@ same form, each with the case that failed.
      - Run ``release_1_0e``: the trim in both tops' flows, slice pins
        0.6 and 5.7 ps apart at SS; first tried in run ``trunk_trim``.
 
+Speed grade findings
+--------------------
+
+S1 to S5 come from reading the speed grade's plan (see Speed grade at
+1.0 GHz in the design specification) against the requirements, and S5 from
+a run of the bench at the new period. The last column names what covers
+each and, where that has not yet run in full, says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - At exactly 1000 ps every ``cfg_clk`` edge of the bench falls 870 ps
+       after a ``core_clk`` edge (4000 ps is four core periods), so every
+       register transfer and every reset sweep across the crossing sees one
+       phase and one synchronizer latency. At 900 MHz the edges walk across
+       the core cycle.
+     - serious
+     - The speed grade's register-port and reset runs put
+       ``+period_ns=1.007`` ahead of the period that sign-off appends
+       (within sign-off's 1%, not a divisor of 4000 ps). The workload run
+       keeps 1000 ps.
+     - Bench runs ``reset_traffic``, ``reset_access,test_mode`` and
+       ``tables`` of the speed grade at 1007 ps (``eco/1g/bench.patch``),
+       passed in sign-off's bench check of both speed-grade levels at
+       commit 9b6a7d6, and of the top again at commit e674ac1.
+   * - S2
+     - The slice limits kept 3.0 and 1.2 mW of macro power, stated for
+       900 MHz, so the drop analysis at 1.0 GHz would leave out 2.8 mW a
+       slice. Scaled by 1.11, the slice's 0.93% becomes about 1.03%, over
+       its 1.0% share.
+     - moderate
+     - Macro power 3.34 and 1.34 mW in the speed grade's slice limits, and
+       the 3% shared as 1.2% in the slice and 1.8% at the top.
+     - Sign-off ir check of both speed-grade levels and the summed-drop
+       check. The slice's has run (see the speed grade's run record); the
+       top's and the sum have not yet run.
+   * - S3
+     - sign-off holds port registers within the larger of 5% of the period
+       and 30 ps of the level's mean clock arrival, 50 ps at 1000 ps
+       against 55.6 ps at 900 MHz. A pin-edge flop 51 ps from the top's
+       mean passes at 900 MHz and fails at 1.0 GHz.
+     - moderate
+     - Each level's port registers are clocked within 45 ps of the level's
+       mean arrival, new pin-edge flops included.
+     - Sign-off clocks check of both speed-grade levels and the clock-tree
+       check. The slice's sign-off has run; the top's has not yet run.
+   * - S4
+     - Folding the reset term into a flop at every top output would keep
+       ``reg_ack`` high until the third config edge after ``cfg_rst_n``
+       falls (the bench expects it low there), and the core outputs would
+       keep no cycle to spare.
+     - moderate
+     - The AND with the synchronized reset stays after each output flop.
+       Its reset term comes from the synchronizer's last stage or a
+       parallel copy of that stage at the pin edge, never through an extra
+       flop. ``reg_ack`` is not changed.
+     - Bench runs ``reset_access,test_mode`` on the speed grade's RTL,
+       passed at commit 9b6a7d6 on the final revision's RTL and at commit
+       e674ac1 with ``eco/1g/rtl.patch``, whose three copies of the core
+       reset's last stage gate ``win_ready``, ``meta_valid`` and
+       ``match_valid`` after their flops. The netlist runs (gate
+       simulation) have not yet run.
+   * - S5
+     - A minimum core reset of 16 cycles lasts 16.0 ns at 1.0 GHz, which
+       does not outlast four ``cfg_clk`` cycles. ``reset_access`` then
+       failed at 1000 and 1007 ps ("core reset 7 cycles into a write of
+       CTRL: register 0000 reads 00000000, expected 00000001") and passed
+       at 1020 ps and above: the access was performed before the reset,
+       the front end saw its acknowledge after it, and the write was lost.
+     - serious
+     - The speed grade's minimum core reset is 18 cycles of ``core_clk``
+       (18 ns), derived in the design specification under Minimum reset
+       lengths, and its bench patch applies it.
+     - Bench run ``reset_access,test_mode`` of the speed grade at 1007 ps
+       with the 18-cycle reset, passed at commits 9b6a7d6 and e674ac1. The run at
+       1000 ps with 18 cycles has not been made in this project.
+
 Final revision cases
 --------------------
 

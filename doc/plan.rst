@@ -272,6 +272,15 @@ Sixteen cycles (17.8 ns) also exceed four ``cfg_clk`` cycles (16 ns), so the
 front end has sampled a falling acknowledge before the core can answer the
 same request again.
 
+In the 1.0 GHz speed grade (see Speed grade at 1.0 GHz) the minimum core
+reset is 18 cycles of ``core_clk``. Sixteen cycles last only 16.0 ns at
+1000 ps, no longer than four ``cfg_clk`` cycles, so an access that the front
+end performed before the reset could see its acknowledge only after it, and
+a write would be lost. Eighteen cycles last 18.0 ns, which outlasts the four
+config cycles by 2 ns, as the 16 cycles of the 900 MHz grade do by 1.8 ns.
+The smallest count that works at 1000 ps is 17 (17.0 ns); 18 keeps the same
+margin in time as the 900 MHz grade.
+
 ``cfg_rst_n`` must be low for at least 8 cycles of ``cfg_clk``, with the clock
 running: two to synchronize, and the rest to clear the front end.
 
@@ -350,6 +359,45 @@ A window is abandoned when its last entry is registered, if the offset
 register, which then holds the position of the last byte, is greater than the
 largest limit. Its updated metadata then takes the state from the slot header,
 which still holds the state that the window arrived with.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The speed grade is the final revision with ``core_clk`` at 1.0 GHz (1000 ps),
+in the same outline, pins and macros. ``cfg_clk`` stays at 250 MHz and scan
+shift at 100 MHz. Its levels are ``dpi_slice_1g`` and ``lobelia_dpi_1g``
+(modules ``dpi_slice`` and ``lobelia_dpi``), built from the final revision's
+sources with the patches of ``eco/1g``. Clock, mode, reset and port names are
+those of the base.
+
+- Every port budget keeps its picoseconds, since the neighbours keep their
+  output and input times, so the part of each port path inside the block
+  shrinks by the full 111 ps: the top has 470 ps for the window inputs and
+  ``win_ready``, 420 ps for the metadata output and ``meta_ready``, and
+  360 ps for the match records and ``match_ready``, counted from the mean
+  clock arrival with 30 ps of setup uncertainty. A slice has 520 ps from
+  each link pin. The register port and every shift-mode figure are
+  unchanged.
+- Every bound of one core period in the constraints (the core reset port,
+  the crossing from ``cfg_clk`` to ``core_clk`` and the scan data ports) is
+  1000 ps. ``constraints/speed_1g.sdc`` sets the period ahead of each level's
+  functional constraints.
+- Insertion and skew limits keep their picoseconds: 595 and 100 ps for the
+  block, 350 and 80 ps in a slice, the slice clock pins within 10 ps of each
+  other. Port registers are clocked within 45 ps of their level's mean
+  arrival, inside sign-off's 50 ps (5% of the period).
+- The minimum core reset is 18 cycles (see Minimum reset lengths).
+- Throughput and latency limits are those of the final revision: at most
+  4.5 cycles a window and 80 cycles of latency. At 4.036 cycles a window the
+  block carries about 127 Gb/s.
+- Macro power is stated at 1.0 GHz (3.34 mW a bank, 1.34 mW a window
+  buffer), and the 3% static drop per rail is shared as 1.2% in the slice
+  and 1.8% at the top.
+- The bench runs that exercise the register port or a reset (``reset_traffic``,
+  ``reset_access`` with ``test_mode``, ``tables``) run the core at 1007 ps,
+  so that the config clock edges walk across the core cycle (28 ps a config
+  cycle); at exactly 1000 ps every ``cfg_clk`` edge would fall at one phase
+  of ``core_clk``. The other runs keep 1000 ps.
 
 Floorplan
 ---------

@@ -239,6 +239,16 @@ estimate.
      - 0
      - 0 judged
      - 50.29% and 52.19% flat, 26,704 and 29,090 cells a slice
+   * - ``speed_1g_a``
+     - 9b6a7d6 (slice), e674ac1 (top)
+     - speed grade at 1000 ps: slice routed and signed off (all checks
+       but ``record`` passed, which had no row yet); top to global route
+     - slice +31.6 routed; top +4.7 after the clock tree
+     - 0
+     - slice +5.7 (FF)
+     - 0 at the top's placement
+     - slice passed
+     - top 22,076 cells after placement, slice 29,465 at global route
 
 Sizing
 ------

@@ -139,6 +139,56 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
 - The mutant survivors that change only which engine takes a window (three
   in the base draws, two in the final) stay survivors.
 
+### Speed grade at 1.0 GHz: in progress, not signed off
+
+The speed grade is the final revision with `core_clk` at 1000 ps, in the
+base's outlines, pins and macros (levels `dpi_slice_1g` and
+`lobelia_dpi_1g`, see Speed grade at 1.0 GHz in the design specification).
+Release 1.1 has not been made, and no level of the speed grade is signed
+off by a release run. What stands, at the commits named:
+
+- The speed grade's limits are copied into `signoff/`, and `signoff lock`
+  passes. The core period is set once in each level's functional
+  constraints, and `constraints/speed_1g.sdc` sets 1000 ps ahead of them.
+  The SDC that the base's routed slice and top get from the new files is
+  the same as from the old ones (`scripts/write_constraints.tcl`, compared
+  once at commit 9ef73ba; the comparison is not a check that CI runs).
+- `eco/1g/bench.patch` sets the 18-cycle minimum core reset (review S5)
+  and the core periods of the runs: 1000 ps, and 1007 ps for the
+  register and reset runs (review S1). sign-off's bench check passes on
+  both speed-grade levels (16 of 16 items at the top, commit e674ac1),
+  with 4.036 cycles a window and 77 cycles of latency. CI runs the design
+  and bench checks of both speed-grade configurations.
+- `eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid`
+  with three copies of the core reset's last stage at their pins (review
+  S4), in place of the reset's fan-out across the spine. Synthesis keeps
+  the three copies apart (`keep_registers`). On the speed grade's top RTL
+  sign-off's mutant draws caught 30 of 30 and 18 of 20 in control, with
+  coverage 100% of lines and branches (commit e674ac1); the two survivors
+  are those of the final revision (the entry flag's reset and
+  `credits_full`), whose proofs have not been run on the speed grade's
+  RTL.
+- The speed grade's slice: see run [speed_1g_a](runs/speed_1g_a.rst).
+
+Open for the speed grade:
+
+- The top `lobelia_dpi_1g` has not been routed or signed off; its first
+  global route is in run `speed_1g_a`.
+- The release run of 1.1 (`make signoff RELEASE=1`), the flat timing at
+  1000 ps, every own check of the speed grade and `make handoff` of its
+  views have not run. `make signoff` now builds the speed grade beside
+  the final revision, and the constraints and flow files that the final
+  revision shares with the base changed (the period variable, the flow's
+  reading of several SDC files and the synthesis option for kept
+  registers), so the final revision's inputs are no longer those of
+  release 1.0, and release 1.1 rebuilds all three revisions.
+- The mutant proofs of the final revision's survivors have not been run
+  on the speed grade's RTL.
+- Synthesis merges equal registers: the base and final tops' four column
+  registers of the slices' core reset (`slice_reset_n_q`) came out as one
+  flop, which drives all eight slices. Timing and the bench passed with
+  it; the speed grade keeps only the reset copies apart.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1d09de3. After it, an RTL change needs a reason
