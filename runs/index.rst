@@ -243,10 +243,10 @@ estimate.
      - 9b6a7d6 (slice), e674ac1 (top)
      - speed grade at 1000 ps: slice routed and signed off (all checks
        but ``record`` passed, which had no row yet); top to global route
-     - slice +31.6 routed; top +4.7 after the clock tree
+     - slice +31.6 routed; top +0.6 at global route
      - 0
      - slice +5.7 (FF)
-     - 0 at the top's placement
+     - 0 at the top's global route
      - slice passed
      - top 22,076 cells after placement, slice 29,465 at global route
 

@@ -77,7 +77,8 @@ Top
 ---
 
 Stage wall times: floorplan 19 s, global placement about 2 min,
-placement about 4 min, clock tree and shift hold about 6 min.
+placement about 4 min, clock tree and shift hold about 6 min, global
+route 23 min.
 
 .. table:: lobelia_dpi_1g by stage, SS, func, 1000 ps
 
@@ -91,7 +92,32 @@ placement about 4 min, clock tree and shift hold about 6 min.
                                     ``win_meta[4]`` to ``u_dispatch.in_meta_q[4]``
                                     (+5.9), ``win_valid`` to ``u_dispatch.ready_q``
                                     (+7.4)
+   global route        +0.6 ps      ``match_ready`` to ``match_data[37]`` (+0.6),
+                                    ``meta_ready`` to ``meta_data[13]``, ``[45]``,
+                                    ``[49]`` (+0.6 to +0.9), after repair; -13.9 ps
+                                    before it. Hold +19.5 ps at FF
    =================== ============ =================================================
+
+Flow lines of the global route::
+
+    timing: ss setup wns -13.9 ps, tns -194.3 ps, hold wns 29.8 ps, tns 0.0 ps
+    timing: ff setup wns 162.1 ps, tns 0.0 ps, hold wns 5.4 ps, tns 0.0 ps
+    timing: ss setup wns 0.6 ps, tns 0.0 ps, hold wns 38.6 ps, tns 0.0 ps
+    timing: ff setup wns 164.5 ps, tns 0.0 ps, hold wns 19.5 ps, tns 0.0 ps
+    cells: 27644 standard cells (19755 logic, 7889 buffers, 0 ties), 4216 flops, 8 macros, 3.4% SLVT
+    hold: 4487 hold buffers
+
+The global route has no overflow (``Total 7044037 574476 8.16% 0 / 0 /
+0``). The congestion map shows the spine's west half, where the top's
+logic is packed, at the highest use. The worst paths at global route are
+the ready inputs: ``meta_ready`` enters at 550 ps and fans out through an
+OR2 and four buffer levels to the 64 metadata output registers' enables
+(about 320 ps of its 420 ps inside the block), and ``match_ready`` does the
+same to the match record registers. By the tool notes, setup comes out 20
+to 45 ps better after detailed route than at global route on this kit, so
+the top meets the bar for detailed routing (positive at global route, no
+overflow), but its margin is thin; the ready fan-outs are the first place
+to work on.
 
 The reset paths to ``meta_valid`` and ``match_valid``, the first limiters
 that release 1.0's slacks less 111 ps named (about -64 ps), no longer
@@ -113,4 +139,8 @@ Not run
 
 The top's detailed route, hold rounds, final stage and sign-off, flat
 timing at 1000 ps, every own check of the speed grade and its hand-off
-views.
+views. The top's detailed route was not started in this run.
+
+.. image:: speed_1g_a_top_congestion.png
+   :width: 480
+   :alt: global-route congestion of the speed-grade top: the spine's west half most used

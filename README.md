@@ -172,8 +172,11 @@ off by a release run. What stands, at the commits named:
 
 Open for the speed grade:
 
-- The top `lobelia_dpi_1g` has not been routed or signed off; its first
-  global route is in run `speed_1g_a`.
+- The top `lobelia_dpi_1g` has not been routed or signed off. In run
+  `speed_1g_a` its global route had no overflow and +0.6 ps of setup at SS
+  after repair (+19.5 ps of hold at FF). The reset paths to the outputs
+  are no longer among the worst; the limiters are the `meta_ready` and
+  `match_ready` fan-outs to the output registers' enables.
 - The release run of 1.1 (`make signoff RELEASE=1`), the flat timing at
   1000 ps, every own check of the speed grade and `make handoff` of its
   views have not run. `make signoff` now builds the speed grade beside
