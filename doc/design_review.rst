@@ -391,8 +391,8 @@ each and, where that has not yet run in full, says so.
      - Macro power 3.34 and 1.34 mW in the speed grade's slice limits, and
        the 3% shared as 1.2% in the slice and 1.8% at the top.
      - Sign-off ir check of both speed-grade levels and the summed-drop
-       check. The slice's has run (see the speed grade's run record); the
-       top's and the sum have not yet run.
+       check. The slice's passed in run ``speed_1g_a`` (1.004% and 1.035%
+       against 1.2%); the top's and the sum have not yet run.
    * - S3
      - sign-off holds port registers within the larger of 5% of the period
        and 30 ps of the level's mean clock arrival, 50 ps at 1000 ps
@@ -402,7 +402,8 @@ each and, where that has not yet run in full, says so.
      - Each level's port registers are clocked within 45 ps of the level's
        mean arrival, new pin-edge flops included.
      - Sign-off clocks check of both speed-grade levels and the clock-tree
-       check. The slice's sign-off has run; the top's has not yet run.
+       check. The slice's passed in run ``speed_1g_a`` (port registers
+       within 9.2 ps of the mean); the top's has not yet run.
    * - S4
      - Folding the reset term into a flop at every top output would keep
        ``reg_ack`` high until the third config edge after ``cfg_rst_n``

@@ -14,6 +14,21 @@ dpi_slice,setup_slack_ns,0.150484
 dpi_slice,synth_cells,25420
 dpi_slice,timed_endpoints,15910
 dpi_slice,wire_length_um,167786
+dpi_slice_1g,bench_cycles_per_window,4.036
+dpi_slice_1g,bench_steady_end_ns,16020
+dpi_slice_1g,bench_steady_start_ns,14438
+dpi_slice_1g,cell_area_um2,3852.23
+dpi_slice_1g,core_area_um2,14161.3
+dpi_slice_1g,die_area_um2,14419.6
+dpi_slice_1g,excepted_endpoints,0
+dpi_slice_1g,exceptions,2
+dpi_slice_1g,hold_slack_ns,0.005695
+dpi_slice_1g,period_ns,1
+dpi_slice_1g,power_mw,64.9937
+dpi_slice_1g,setup_slack_ns,0.035457
+dpi_slice_1g,synth_cells,27720
+dpi_slice_1g,timed_endpoints,17446
+dpi_slice_1g,wire_length_um,178348
 dpi_slice_final,bench_cycles_per_window,4.036
 dpi_slice_final,bench_steady_end_ns,17482.7
 dpi_slice_final,bench_steady_start_ns,15725.1

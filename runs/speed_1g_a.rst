@@ -66,8 +66,24 @@ because ``runs/signoff.csv`` had no row for ``dpi_slice_1g``::
             error run: runs/signoff.csv has no row for dpi_slice_1g: run once with --record, and commit it
     figures: ... setup_slack_ns=0.035457 hold_slack_ns=0.005695 ...
 
-The slice was then signed off again with ``--record`` to write its row of
-``runs/signoff.csv`` (see the end of this record).
+The slice was then signed off again with ``--record`` on the same build
+at commit 7279947, which wrote its 15 figures to ``runs/signoff.csv``::
+
+    PASS  frozen       3 of 3 items passed, 77 s
+    PASS  slack        36 of 36 items passed, 120 s
+    PASS  clocks       10 of 10 items passed, 347 s
+    PASS  gatesim      6 of 6 items passed, 959 s
+    PASS  drc          3 of 3 items passed, 973 s
+    PASS  ir           2 of 2 items passed, 985 s
+    PASS  mutants      2 of 2 items passed, 1018 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dpi_slice_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From its report: static drop 1.004% (VDD) and 1.035% (VSS) against the
+slice's 1.2% share (review S2); port registers at most 9.2 ps from the
+mean clock arrival at SS against 50 ps (review S3); worst clock slew
+18.1 ps; mutants 26 of 30 caught and 20 of 20 in control, as in the final
+slice's draws. This is not a release run (no ``--release``).
 
 .. image:: speed_1g_a_slice.png
    :width: 360

@@ -168,7 +168,12 @@ off by a release run. What stands, at the commits named:
   are those of the final revision (the entry flag's reset and
   `credits_full`), whose proofs have not been run on the speed grade's
   RTL.
-- The speed grade's slice: see run [speed_1g_a](runs/speed_1g_a.rst).
+- The speed grade's slice `dpi_slice_1g` gave `SIGNOFF PASS` in run
+  [speed_1g_a](runs/speed_1g_a.rst) (commit 7279947, with `--record`, not
+  `--release`), with its `[frozen]` outline, pins and pin order: setup
+  +35.5 ps at SS, hold +5.7 ps at FF, byte loop 642.4 ps, static drop
+  1.004% and 1.035% against its 1.2% share, port registers within 9.2 ps
+  of the mean clock arrival. Its figures are in `runs/signoff.csv`.
 
 Open for the speed grade:
 
