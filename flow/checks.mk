@@ -74,13 +74,18 @@ $(CHECKS_FINAL) check-selftest-final: %-final:
 	@$(MAKE) --no-print-directory $(CHECK_FINAL) $*
 
 # Equivalence proofs of the sign-off mutant survivors (doc/verification.rst)
-.PHONY: mutant-proofs mutant-proofs-final
+.PHONY: mutant-proofs mutant-proofs-final mutant-proofs-1g
 mutant-proofs:
 	scripts/check_mutant_proofs.sh $(BUILD)/mutant_proofs
 
 # the same proofs on the patched RTL of the final revision
 mutant-proofs-final: final-src
 	scripts/check_mutant_proofs.sh --rtl $(BUILD)/final/src/rtl $(BUILD)/mutant_proofs_final
+
+# and on the patched RTL of the 1.0 GHz speed grade, whose credit proofs
+# drive the port resets of the pin gates from one free input
+mutant-proofs-1g: 1g-src
+	scripts/check_mutant_proofs.sh --rtl $(BUILD)/1g/src/rtl $(BUILD)/mutant_proofs_1g
 
 # 1.0 GHz speed grade, as the final revision, on its own sources, databases
 # and sign-off reports

@@ -28,15 +28,24 @@ rtl=$(cd "$rtl" && pwd)
 # The final revision's engine has depth limit ports, so the proofs whose
 # miter differs there run from their *_final.sby files.
 variant=
-revision=base
+revision="base revision"
 if [ -f "$rtl/dpi_depth_limits.sv" ]; then
   variant=_final
-  revision=final
+  revision="final revision"
+fi
+# The 1.0 GHz speed grade's dispatcher and metadata merge gate their pin
+# outputs with port_rst_n, a copy of the core reset's last stage, so the
+# proofs of survivor 4 run from their *_1g.sby files, which drive it from one
+# free input of the miter.
+credits_variant=
+if grep -Eq '^\s*input\s+logic\s+port_rst_n\b' "$rtl/dpi_dispatch.sv"; then
+  credits_variant=_1g
+  revision="1.0 GHz speed grade"
 fi
 if [ $selftest -eq 1 ]; then
-  echo "self-test of the mutant proofs, $revision revision: RTL $rtl, work $work"
+  echo "self-test of the mutant proofs, $revision: RTL $rtl, work $work"
 else
-  echo "mutant proofs, $revision revision: RTL $rtl, work $work"
+  echo "mutant proofs, $revision: RTL $rtl, work $work"
 fi
 
 # read the slice's files from the design description beside the RTL
@@ -194,7 +203,7 @@ else
   lemma_task=selftest
   copy m4_credits_lemma gold dpi_dispatch.sv 'credit_q <= link_credit;' "credit_q <= link_credit & 8${q}hFE;"
 fi
-prove m4_credits_lemma m4_credits_lemma.sby $lemma_task
+prove m4_credits_lemma m4_credits_lemma$credits_variant.sby $lemma_task
 
 copy m4_credits_full gold
 if [ $selftest -eq 0 ]; then
@@ -206,7 +215,7 @@ else
     "        credits_full = 1${q}b0;" "        credits_full = 1${q}b1;" \
     dpi_dispatch.sv 'drained_q <= !enable & !ready_q' 'drained_q <= !ready_q'
 fi
-prove m4_credits_full m4_credits_full.sby
+prove m4_credits_full m4_credits_full$credits_variant.sby
 
 # Survivor 3: the lost reset of entry_valid_q in engine 1 of a slice. The
 # mutation goes behind a parameter that only engine 1 sets, because both
