@@ -53,7 +53,31 @@ set round $::env(ECO_ROUND)
 set again $build_dir/$stage.again
 file delete $again
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
+
+# Inputs that the constraints hold by case analysis in both modes carry no
+# slew in timing, so no repair buffers their nets, which sign-off still
+# holds to the slew limit. A level that names them, with their func value,
+# in flow/LEVEL/static_inputs.tcl has the func round lift the case analysis
+# for its slew and load check and repair, and set it again before the hold
+# repair.
+set static_file flow/$::env(LEVEL)/static_inputs.tcl
+if {[file exists $static_file]} { source $static_file }
+proc lift_static_inputs {} {
+  global mode static_inputs
+  if {$mode ne "func" || ![info exists static_inputs]} { return 0 }
+  foreach {port value} $static_inputs { unset_case_analysis [get_ports $port] }
+  return 1
+}
+proc hold_static_inputs {} {
+  global mode static_inputs
+  if {$mode ne "func" || ![info exists static_inputs]} { return }
+  foreach {port value} $static_inputs { set_case_analysis $value [get_ports $port] }
+}
+if {[lift_static_inputs]} {
+  puts "eco: $mode, case analysis lifted from [dict keys $static_inputs] for the slew and load repair"
+}
 tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+puts "eco: $mode, [regexp -all -line {VIOLATED} $electrical] slew or load violations"
 set clean [expr {![string match *VIOLATED* $electrical] && ![dict size $marked]}]
 if {$round > 1 && $hold_worst >= 0.0 && $clean} {
   puts [format "eco: %s, hold %.1f ps after %d rounds" $mode $hold_worst [expr {$round - 1}]]
@@ -76,6 +100,7 @@ foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst ge
 remove_fillers
 global_route -start_incremental
 repair_design
+hold_static_inputs
 repair_timing -hold -hold_margin 5
 
 # Legalize with the unchanged cells locked, so that only new and resized
@@ -210,6 +235,13 @@ write_stage $build_dir/$stage.odb
 annotate_routed_parasitics $build_dir/$stage.spef {ss ff}
 set slack [report_corner_slack {ss ff}]
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
+set electrical_left 0
+if {[lift_static_inputs]} {
+  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set electrical_left [regexp -all -line {VIOLATED} $electrical]
+  puts "eco: $mode, $electrical_left slew or load violations on the extracted wires, static inputs included"
+  hold_static_inputs
+}
 if {$left > 0} {
   set handle [open $again w]
   puts $handle "$left violations"
@@ -220,4 +252,9 @@ if {$left > 0} {
   puts $handle $hold_worst
   close $handle
   puts [format "eco: %s, hold %.1f ps after round %d, another round follows" $mode $hold_worst $round]
+} elseif {$electrical_left > 0} {
+  set handle [open $again w]
+  puts $handle "$electrical_left slew or load violations"
+  close $handle
+  puts "eco: $mode, $electrical_left slew or load violations after round $round, another round follows"
 }

@@ -119,7 +119,7 @@ $$($(1)_DIR)/5_2_hold_shift.odb: $$($(1)_DIR)/5_2_hold_shift.sig
 
 $$($(1)_DIR)/5_3_hold_func.sig: $$($(1)_DIR)/5_2_hold_shift.odb FORCE
 	$$(call signature,$$($(1)_DIR)/5_2_hold_shift.odb $$($(1)_BACKEND) flow/lobelia_dpi/hold_eco.tcl \
-	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES),$$(OPENROAD_VERSION))
+	  flow/lobelia_dpi/hold_rounds.sh $$(ECO_ROUTE_FILES) $$(wildcard flow/$(1)/static_inputs.tcl),$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_3_hold_func.odb: $$($(1)_DIR)/5_3_hold_func.sig
 	@echo "hold repair, func: $(1), log in $$(@D)/logs/5_3_hold_func.log"
 	$$($(1)_ENV) ECO_MODE=func OPENROAD="$$(OPENROAD)" PYTHON_EXE="$$(PYTHON_EXE)" flow/lobelia_dpi/hold_rounds.sh 5_3_hold_func \
