@@ -387,6 +387,19 @@ those of the base.
   other. Port registers are clocked within 45 ps of their level's mean
   arrival, inside sign-off's 50 ps (5% of the period).
 - The minimum core reset is 18 cycles (see Minimum reset lengths).
+- ``win_ready``, ``meta_valid`` and ``match_valid`` keep their AND with the
+  synchronized core reset after the output flop, cycle for cycle as in the
+  final revision. The reset term of each comes from the core reset
+  synchronizer's last stage or from a parallel copy of it: a flop loaded
+  from the first stage on the same edge as the last stage, so that it holds
+  the same level in every cycle, bypassed in test mode as the last stage
+  is. The speed grade has three copies, one for each output, in place of
+  the reset's fan-out across the spine. Synthesis may merge a copy with the
+  last stage, which then gates that output itself. sign-off's crossings
+  check takes a synchronizer only if each stage but the last feeds one flop,
+  so it cannot classify this first stage, and ``make check-reset-copies-1g``
+  checks the structure (see Reset copies in the speed grade's netlist, in
+  the verification plan).
 - Throughput and latency limits are those of the final revision: at most
   4.5 cycles a window and 80 cycles of latency. At 4.036 cycles a window the
   block carries about 127 Gb/s.

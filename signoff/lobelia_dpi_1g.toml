@@ -64,13 +64,13 @@ reason = "read data is held while the synchronized acknowledge is high"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.sync.stage[*]_reg"]
+to = ["u_core_reset.first_n_reg"]
 reason = "asserted at the port and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.sync.stage[*]_reg"]
+to = ["u_cfg_reset.first_n_reg"]
 reason = "asserted at the port and released through its own synchronizer"
 
 [[crossing]]
