@@ -28,3 +28,22 @@ proc report_corner_slack {corners} {
   }
   return $figures
 }
+
+# Inputs that the constraints hold by case analysis in both modes carry no
+# slew in timing, so no repair buffers their nets, which sign-off still
+# holds to the slew limit. A level names them, with their func value, in
+# flow/LEVEL/static_inputs.tcl. A repair lifts their case analysis and sets
+# it again after.
+proc read_static_inputs {} {
+  set file flow/$::env(LEVEL)/static_inputs.tcl
+  if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+proc lift_static_inputs {} {
+  if {![info exists ::static_inputs]} { return 0 }
+  foreach {port value} $::static_inputs { unset_case_analysis [get_ports $port] }
+  return 1
+}
+proc hold_static_inputs {} {
+  if {![info exists ::static_inputs]} return
+  foreach {port value} $::static_inputs { set_case_analysis $value [get_ports $port] }
+}

@@ -54,26 +54,14 @@ set again $build_dir/$stage.again
 file delete $again
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
 
-# Inputs that the constraints hold by case analysis in both modes carry no
-# slew in timing, so no repair buffers their nets, which sign-off still
-# holds to the slew limit. A level that names them, with their func value,
-# in flow/LEVEL/static_inputs.tcl has the func round lift the case analysis
-# for its slew and load check and repair, and set it again before the hold
-# repair.
-set static_file flow/$::env(LEVEL)/static_inputs.tcl
-if {[file exists $static_file]} { source $static_file }
-proc lift_static_inputs {} {
-  global mode static_inputs
-  if {$mode ne "func" || ![info exists static_inputs]} { return 0 }
-  foreach {port value} $static_inputs { unset_case_analysis [get_ports $port] }
-  return 1
-}
-proc hold_static_inputs {} {
-  global mode static_inputs
-  if {$mode ne "func" || ![info exists static_inputs]} { return }
-  foreach {port value} $static_inputs { set_case_analysis $value [get_ports $port] }
-}
-if {[lift_static_inputs]} {
+# Inputs held by case analysis in both modes (flow/LEVEL/static_inputs.tcl):
+# the global route repairs their slew, and the func round checks it again
+# with the case analysis lifted, and repairs what is left before it sets
+# the case analysis again for the hold repair.
+read_static_inputs
+proc lift_round {} { expr {$::mode eq "func" && [lift_static_inputs]} }
+proc hold_round {} { if {$::mode eq "func"} hold_static_inputs }
+if {[lift_round]} {
   puts "eco: $mode, case analysis lifted from [dict keys $static_inputs] for the slew and load repair"
 }
 tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -100,7 +88,7 @@ foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst ge
 remove_fillers
 global_route -start_incremental
 repair_design
-hold_static_inputs
+hold_round
 repair_timing -hold -hold_margin 5
 
 # Legalize with the unchanged cells locked, so that only new and resized
@@ -236,11 +224,11 @@ annotate_routed_parasitics $build_dir/$stage.spef {ss ff}
 set slack [report_corner_slack {ss ff}]
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
 set electrical_left 0
-if {[lift_static_inputs]} {
+if {[lift_round]} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
   set electrical_left [regexp -all -line {VIOLATED} $electrical]
   puts "eco: $mode, $electrical_left slew or load violations on the extracted wires, static inputs included"
-  hold_static_inputs
+  hold_round
 }
 if {$left > 0} {
   set handle [open $again w]

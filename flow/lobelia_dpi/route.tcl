@@ -43,6 +43,15 @@ if {$step eq "global"} {
   # a little slower than the global routes (0.321 ns against 0.32 at SS).
   global_route -start_incremental
   repair_design -slew_margin 10
+  # Inputs held by case analysis in both modes get their slew repaired here,
+  # ahead of detailed routing, with the case analysis lifted
+  # (flow/LEVEL/static_inputs.tcl).
+  read_static_inputs
+  if {[lift_static_inputs]} {
+    puts "static inputs: repairing the slew of [dict keys $static_inputs]"
+    repair_design -slew_margin 10
+    hold_static_inputs
+  }
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement

@@ -82,7 +82,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sig
 
 $$($(1)_DIR)/5_1_grt.sig: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call signature,$$($(1)_DIR)/4_cts.odb $$($(1)_BACKEND) flow/lobelia_dpi/route.tcl \
-	  flow/lobelia_dpi/congestion_image.tcl,$$(OPENROAD_VERSION))
+	  flow/lobelia_dpi/congestion_image.tcl $$(wildcard flow/$(1)/static_inputs.tcl),$$(OPENROAD_VERSION))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.sig
 	@echo "global route: $(1), log in $$(@D)/logs/5_1_grt.log"
 	$$($(1)_ENV) ROUTE_STEP=global $$(OPENROAD) flow/lobelia_dpi/route.tcl > $$(@D)/logs/5_1_grt.log 2>&1 \
