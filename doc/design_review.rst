@@ -392,7 +392,9 @@ each and, where that has not yet run in full, says so.
        the 3% shared as 1.2% in the slice and 1.8% at the top.
      - Sign-off ir check of both speed-grade levels and the summed-drop
        check. The slice's passed in run ``speed_1g_a`` (1.004% and 1.035%
-       against 1.2%); the top's and the sum have not yet run.
+       against 1.2%), the top's in run ``speed_1g_b`` (VDD 1.014%, VSS
+       0.763% against 1.8%), and the sum there (``make check-ir-sum-1g``,
+       VDD 2.048%, VSS 1.767% against 3%). Not yet in a release run.
    * - S3
      - sign-off holds port registers within the larger of 5% of the period
        and 30 ps of the level's mean clock arrival, 50 ps at 1000 ps
@@ -403,7 +405,9 @@ each and, where that has not yet run in full, says so.
        mean arrival, new pin-edge flops included.
      - Sign-off clocks check of both speed-grade levels and the clock-tree
        check. The slice's passed in run ``speed_1g_a`` (port registers
-       within 9.2 ps of the mean); the top's has not yet run.
+       within 9.2 ps of the mean), the top's in run ``speed_1g_b`` (338
+       core port registers within 10.1 ps of the mean at SS). Not yet in a
+       release run.
    * - S4
      - Folding the reset term into a flop at every top output would keep
        ``reg_ack`` high until the third config edge after ``cfg_rst_n``
@@ -418,8 +422,11 @@ each and, where that has not yet run in full, says so.
        passed at commit 9b6a7d6 on the final revision's RTL and at commit
        e674ac1 with ``eco/1g/rtl.patch``, whose three copies of the core
        reset's last stage gate ``win_ready``, ``meta_valid`` and
-       ``match_valid`` after their flops. The netlist runs (gate
-       simulation) have not yet run.
+       ``match_valid`` after their flops. The netlist runs passed in the
+       top's gate simulation (24 of 24 items, run ``speed_1g_b``), and
+       ``make check-reset-copies-1g`` checks the copies in the routed
+       netlist; sign-off's crossings check cannot classify them (a 'tool:'
+       row in ``signoff/pending``).
    * - S5
      - A minimum core reset of 16 cycles lasts 16.0 ns at 1.0 GHz, which
        does not outlast four ``cfg_clk`` cycles. ``reset_access`` then

@@ -249,6 +249,17 @@ estimate.
      - 0 at the top's global route
      - slice passed
      - top 22,076 cells after placement, slice 29,465 at global route
+   * - ``speed_1g_b``
+     - 376f7ef, 553317c (func round)
+     - speed grade's top routed and signed off: ``SIGNOFF FAIL`` on one
+       corner spacing marker from the func round's ECO route, crossings
+       open with a 'tool:' row; every own check of the speed grade passes
+     - top +16.9 (SS)
+     - 0
+     - top +7.2 (FF, shift)
+     - 0
+     - 1 judged (M3.S.6, corner spacing)
+     - 52.33% flat, 27,668 top cells
 
 Sizing
 ------

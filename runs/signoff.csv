@@ -61,6 +61,23 @@ lobelia_dpi,setup_slack_ns,0.041863
 lobelia_dpi,synth_cells,20008
 lobelia_dpi,timed_endpoints,17320
 lobelia_dpi,wire_length_um,319498
+lobelia_dpi_1g,bench_cycles_per_window,4.036
+lobelia_dpi_1g,bench_idle_latency_cycles,77
+lobelia_dpi_1g,bench_steady_end_ns,16020
+lobelia_dpi_1g,bench_steady_start_ns,14438
+lobelia_dpi_1g,cell_area_um2,3675.63
+lobelia_dpi_1g,core_area_um2,157114
+lobelia_dpi_1g,die_area_um2,163592
+lobelia_dpi_1g,excepted_endpoints,1108
+lobelia_dpi_1g,exceptions,16
+lobelia_dpi_1g,hold_slack_ns,0.007215
+lobelia_dpi_1g,max_delays_ns,5
+lobelia_dpi_1g,period_ns,1
+lobelia_dpi_1g,power_mw,531.472
+lobelia_dpi_1g,setup_slack_ns,0.016874
+lobelia_dpi_1g,synth_cells,21487
+lobelia_dpi_1g,timed_endpoints,18384
+lobelia_dpi_1g,wire_length_um,331200
 lobelia_dpi_final,bench_cycles_per_window,4.036
 lobelia_dpi_final,bench_idle_latency_cycles,77
 lobelia_dpi_final,bench_steady_end_ns,17482.7

@@ -139,7 +139,7 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
 - The mutant survivors that change only which engine takes a window (three
   in the base draws, two in the final) stay survivors.
 
-### Speed grade at 1.0 GHz: in progress, not signed off
+### Speed grade at 1.0 GHz: built in development runs, not signed off
 
 The speed grade is the final revision with `core_clk` at 1000 ps, in the
 base's outlines, pins and macros (levels `dpi_slice_1g` and
@@ -153,49 +153,87 @@ off by a release run. What stands, at the commits named:
   The SDC that the base's routed slice and top get from the new files is
   the same as from the old ones (`scripts/write_constraints.tcl`, compared
   once at commit 9ef73ba; the comparison is not a check that CI runs).
+  With the flow files of commit 376f7ef the base and final revisions'
+  netlists came out byte for byte as in release 1.0, and the base slice's
+  floorplan and placement databases too (compared once, run `speed_1g_b`).
 - `eco/1g/bench.patch` sets the 18-cycle minimum core reset (review S5)
   and the core periods of the runs: 1000 ps, and 1007 ps for the
   register and reset runs (review S1). sign-off's bench check passes on
-  both speed-grade levels (16 of 16 items at the top, commit e674ac1),
-  with 4.036 cycles a window and 77 cycles of latency. CI runs the design
-  and bench checks of both speed-grade configurations.
+  both speed-grade levels (16 of 16 items at the top), with 4.036 cycles a
+  window and 77 cycles of latency. CI runs the lock, design and bench
+  checks of both speed-grade configurations.
 - `eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid`
-  with three copies of the core reset's last stage at their pins (review
-  S4), in place of the reset's fan-out across the spine. Synthesis keeps
-  the three copies apart (`keep_registers`). On the speed grade's top RTL
-  sign-off's mutant draws caught 30 of 30 and 18 of 20 in control, with
-  coverage 100% of lines and branches (commit e674ac1); the two survivors
-  are those of the final revision (the entry flag's reset and
-  `credits_full`), whose proofs have not been run on the speed grade's
-  RTL.
-- The speed grade's slice `dpi_slice_1g` gave `SIGNOFF PASS` in run
+  with copies of the core reset synchronizer's last stage, loaded from its
+  first stage (review S4), in place of the reset's fan-out across the
+  spine. Synthesis merged the last stage with the copy for `win_ready`, so
+  that output takes its reset term from the last stage itself, which the
+  review allows; the other two have copies of their own.
+  `make check-reset-copies-1g` checks that structure in the routed
+  netlist, and fails on its bad input.
+- Mutants on the speed grade's top RTL: 30 of 30 and 18 of 20 in control,
+  coverage 100% of lines and branches. The two survivors are those of the
+  final revision, and all eleven equivalence proofs of the survivors pass
+  on the speed grade's RTL, each failing on its bad input
+  (`make mutant-proofs-1g`, commit 0db3aa3).
+- The slice `dpi_slice_1g` gave `SIGNOFF PASS` in run
   [speed_1g_a](runs/speed_1g_a.rst) (commit 7279947, with `--record`, not
-  `--release`), with its `[frozen]` outline, pins and pin order: setup
-  +35.5 ps at SS, hold +5.7 ps at FF, byte loop 642.4 ps, static drop
-  1.004% and 1.035% against its 1.2% share, port registers within 9.2 ps
-  of the mean clock arrival. Its figures are in `runs/signoff.csv`.
+  `--release`): setup +35.5 ps at SS, hold +5.7 ps at FF, byte loop
+  642.4 ps, static drop 1.004% and 1.035% against its 1.2% share, port
+  registers within 9.2 ps of the mean clock arrival.
+- The top `lobelia_dpi_1g` was routed and signed off in run
+  [speed_1g_b](runs/speed_1g_b.rst) (flow files of commit 553317c, not
+  `--release`): setup +16.9 ps at SS, hold +7.2 ps at FF, 338 core port
+  registers within 10.1 ps of the mean clock arrival (review S3), static
+  drop VDD 1.014% and VSS 0.763% against the top's 1.8% (review S2),
+  gate simulation 24 of 24, and every check but three passed. It gave
+  `SIGNOFF FAIL`: routing and drc each found one corner spacing marker on
+  M3 between a net that the func hold round had routed again and a held
+  clock leaf net, and crossings is open (below). Its figures are in
+  `runs/signoff.csv`.
+- Every own check of the speed grade passed on that run's databases and
+  reports: four-state simulation, SLVT share (7.01% flat), flat
+  utilization (52.33%), channels (11.88 um), flat clock insertion and skew
+  (472.7 and 61.5 ps at SS), clock slew at every tree pin (at most
+  51.9 ps), IR sum (VDD 2.048%, VSS 1.767%), scan shift of all 19 chains,
+  flat timing in both modes at SS, TT and FF at 1000 ps (setup +27.0 ps,
+  hold +5.7 ps), the check of the reset copies, and the self-test with 12
+  of 12 bad inputs caught. `make handoff-1g` wrote the speed grade's views.
 
 Open for the speed grade:
 
-- The top `lobelia_dpi_1g` has not been routed or signed off. In run
-  `speed_1g_a` its global route had no overflow and +0.6 ps of setup at SS
-  after repair (+19.5 ps of hold at FF). The reset paths to the outputs
-  are no longer among the worst; the limiters are the `meta_ready` and
-  `match_ready` fan-outs to the output registers' enables.
-- The release run of 1.1 (`make signoff RELEASE=1`), the flat timing at
-  1000 ps, every own check of the speed grade and `make handoff` of its
-  views have not run. `make signoff` now builds the speed grade beside
-  the final revision, and the constraints and flow files that the final
-  revision shares with the base changed (the period variable, the flow's
-  reading of several SDC files and the synthesis option for kept
-  registers), so the final revision's inputs are no longer those of
-  release 1.0, and release 1.1 rebuilds all three revisions.
-- The mutant proofs of the final revision's survivors have not been run
-  on the speed grade's RTL.
+- Sign-off's crossings check cannot classify the core reset synchronizer
+  whose first stage feeds the last stage and its copies (review S4): it
+  takes a synchronizer only if each stage but the last feeds one flop. The
+  item stands in `signoff/pending` as a 'tool:' row, with
+  `make check-reset-copies-1g` in its place, so the top is at best
+  `SIGNOFF OPEN`, and under `--release`, where nothing may be open, it
+  fails.
+- The release run of 1.1 (`make signoff RELEASE=1`) has not been made. The
+  constraints and flow files that the final revision shares with the base
+  changed (the period variable, the reading of several SDC files, the
+  synthesis option for kept registers, and the global route's and hold
+  rounds' repair of inputs held by case analysis), so release 1.1
+  rebuilds all three revisions, in 97 steps.
+- The top's routed database of run `speed_1g_b` breaks corner spacing
+  once. The marker came from the func hold round's ECO route, after the
+  round had repaired the slew of `scan_mode`, which both modes hold by
+  case analysis, so that no earlier repair saw it. The top's global route
+  now repairs that slew ahead of detailed routing (commit d8022e0);
+  a global route with it buffered the net (11 buffers in 4 nets), but no
+  routed database or sign-off of the speed grade's top has been made with
+  it. The base and final revisions name no such input and are unchanged
+  by it.
+- The copies for `win_ready` and `meta_valid` were placed beside the
+  dispatcher and the metadata merge, 192 and 185 um from their west-edge
+  pins, not at the pin edge that the review names; their paths meet their
+  budgets (output setup +60.4 ps at SS for `win_ready`).
+- When its route check still names a net after three rounds, the hold
+  rounds end with the line "hold still misses after 3 rounds", which
+  names the wrong cause.
 - Synthesis merges equal registers: the base and final tops' four column
   registers of the slices' core reset (`slice_reset_n_q`) came out as one
-  flop, which drives all eight slices. Timing and the bench passed with
-  it; the speed grade keeps only the reset copies apart.
+  flop, which drives all eight slices, and the speed grade's last reset
+  stage merged with a copy. Timing and the bench passed with both.
 
 ## RTL freeze
 
@@ -236,7 +274,8 @@ The test command, which CI runs through `.ci/run`, is
 
     scripts/ci.sh
 
-It runs the lock, design and bench checks of both levels, mutants and
+It runs the lock, design and bench checks of both levels and of both
+speed-grade configurations, mutants and
 coverage, the slice flow through global placement with its floorplan check
 (and that check's failure on a flipped bank), and `signoff run --early` on
 the placed slice and on the synthesized top. It prints a closing line of
@@ -250,7 +289,9 @@ of its inputs changes:
     make place-lobelia_dpi          # the top, with the slice as a hardened block
     make check-floorplan-dpi_slice  # floorplan and scan targets of the placed slice
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS, runs
+`make signoff` rebuilds the base, the final revision and the speed grade
+(`REVISIONS="final 1g"` by default; `make signoff-1g` builds the base and
+the speed grade only) from a clean checkout to GDS, runs
 `signoff run` on the slice and then the top of each, and runs the project's
 own checks on each: the four-state simulation, SLVT share, flat utilization,
 channel widths, flat clock insertion and skew, the sum of IR drop, the scan
@@ -260,16 +301,19 @@ routed database, and the final top's floorplan copies the pins of the base
 top's global placement, so each waits for its base. With `make signoff RELEASE=1` every
 `signoff run` applies the release bars and compares its figures with
 `runs/signoff.csv`. `make signoff RECORD=1` writes that file instead, and
-the two cannot be combined. The whole command takes three to five hours at 8
-threads and runs outside CI.
+the two cannot be combined. With two revisions the whole command took three to
+five hours at 8 threads; with three it has not yet run. It runs outside CI.
 
 The checks also run on their own. `make checks` runs them on the base
 revision, and `make checks-final` on the final revision's sources, databases
 and sign-off reports, writing into `build/checks_final`.
 `make check-selftest-final`, `make flat-timing-final` and
 `make flat-timing-fails-final` are the final revision's self-test and flat
-timing. Like the base checks, they start no flow stage, and a missing input
-fails them. `make mutant-proofs` and `make mutant-proofs-final` run the
+timing. The speed grade's are `make checks-1g` (with
+`make check-reset-copies-1g`), `make check-selftest-1g`,
+`make check-reset-copies-selftest-1g`, `make flat-timing-1g` and
+`make flat-timing-fails-1g`, and `make handoff-1g` writes its views. Like the base checks, they start no flow stage, and a missing input
+fails them. `make mutant-proofs`, `make mutant-proofs-final` and `make mutant-proofs-1g` run the
 equivalence proofs of the mutant survivors on each revision's RTL, in about
 half an hour each, and fail unless every proof is proved.
 
