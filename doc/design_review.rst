@@ -381,7 +381,8 @@ each and, where that has not yet run in full, says so.
      - Bench runs ``reset_traffic``, ``reset_access,test_mode`` and
        ``tables`` of the speed grade at 1007 ps (``eco/1g/bench.patch``),
        passed in sign-off's bench check of both speed-grade levels at
-       commit 9b6a7d6, and of the top again at commit e674ac1.
+       commit 9b6a7d6, of the top again at commit e674ac1, and of both in
+       release run ``release_1_1`` (commit b65552a).
    * - S2
      - The slice limits kept 3.0 and 1.2 mW of macro power, stated for
        900 MHz, so the drop analysis at 1.0 GHz would leave out 2.8 mW a
@@ -391,10 +392,11 @@ each and, where that has not yet run in full, says so.
      - Macro power 3.34 and 1.34 mW in the speed grade's slice limits, and
        the 3% shared as 1.2% in the slice and 1.8% at the top.
      - Sign-off ir check of both speed-grade levels and the summed-drop
-       check. The slice's passed in run ``speed_1g_a`` (1.004% and 1.035%
-       against 1.2%), the top's in run ``speed_1g_b`` (VDD 1.014%, VSS
-       0.763% against 1.8%), and the sum there (``make check-ir-sum-1g``,
-       VDD 2.048%, VSS 1.767% against 3%). Not yet in a release run.
+       check, all passed in release run ``release_1_1`` (commit b65552a):
+       the slice 1.004% and 1.035% against 1.2%, the top VDD 1.014% and
+       VSS 0.763% against 1.8%, the sum (``make check-ir-sum-1g``) VDD
+       2.048% and VSS 1.767% against 3%. First passed in runs
+       ``speed_1g_a`` and ``speed_1g_b``.
    * - S3
      - sign-off holds port registers within the larger of 5% of the period
        and 30 ps of the level's mean clock arrival, 50 ps at 1000 ps
@@ -404,10 +406,10 @@ each and, where that has not yet run in full, says so.
      - Each level's port registers are clocked within 45 ps of the level's
        mean arrival, new pin-edge flops included.
      - Sign-off clocks check of both speed-grade levels and the clock-tree
-       check. The slice's passed in run ``speed_1g_a`` (port registers
-       within 9.2 ps of the mean), the top's in run ``speed_1g_b`` (338
-       core port registers within 10.1 ps of the mean at SS). Not yet in a
-       release run.
+       check, passed in release run ``release_1_1`` (commit b65552a): the
+       slice's 230 port registers within 9.2 ps of the mean at SS, the
+       top's 338 core port registers within 10.6 ps. First passed in runs
+       ``speed_1g_a`` and ``speed_1g_b``.
    * - S4
      - Folding the reset term into a flop at every top output would keep
        ``reg_ack`` high until the third config edge after ``cfg_rst_n``
@@ -423,10 +425,12 @@ each and, where that has not yet run in full, says so.
        e674ac1 with ``eco/1g/rtl.patch``, whose three copies of the core
        reset's last stage gate ``win_ready``, ``meta_valid`` and
        ``match_valid`` after their flops. The netlist runs passed in the
-       top's gate simulation (24 of 24 items, run ``speed_1g_b``), and
-       ``make check-reset-copies-1g`` checks the copies in the routed
-       netlist; sign-off's crossings check cannot classify them (a 'tool:'
-       row in ``signoff/pending``).
+       top's gate simulation (24 of 24 items, runs ``speed_1g_b`` and
+       ``release_1_1``), and ``make check-reset-copies-1g`` checks the
+       copies in the routed netlist, passed in ``release_1_1``; sign-off's
+       crossings check cannot classify them (a 'tool:' row in
+       ``signoff/pending``), so the top fails under ``--release`` on that
+       row alone.
    * - S5
      - A minimum core reset of 16 cycles lasts 16.0 ns at 1.0 GHz, which
        does not outlast four ``cfg_clk`` cycles. ``reset_access`` then
@@ -439,7 +443,8 @@ each and, where that has not yet run in full, says so.
        (18 ns), derived in the design specification under Minimum reset
        lengths, and its bench patch applies it.
      - Bench run ``reset_access,test_mode`` of the speed grade at 1007 ps
-       with the 18-cycle reset, passed at commits 9b6a7d6 and e674ac1. The run at
+       with the 18-cycle reset, passed at commits 9b6a7d6 and e674ac1 and in
+       release run ``release_1_1``. The run at
        1000 ps with 18 cycles has not been made in this project.
 
 Final revision cases

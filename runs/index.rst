@@ -260,6 +260,18 @@ estimate.
      - 0
      - 1 judged (M3.S.6, corner spacing)
      - 52.33% flat, 27,668 top cells
+   * - ``release_1_1``
+     - b65552a
+     - release 1.1: all three revisions rebuilt by ``make signoff
+       RELEASE=1``; 94 of 97 steps; the speed grade's slice signed off,
+       its top failing only on the crossings 'tool:' row; the final top's
+       sign-off killed for memory and passed again on the same build
+     - slices +150.5, +122.6, +35.5; tops +47.5, +47.4, +17.5
+     - 0
+     - slices +6.3, +6.2, +5.7; tops +2.1, +5.0, +6.5
+     - 0
+     - none judged
+     - 52.34% flat (speed grade), 263,389 cells
 
 Sizing
 ------

@@ -7,6 +7,9 @@ THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-6}
 # The final top's sign-off is the last long step, with little beside it.
 LAST_SIGNOFF_JOBS=${LAST_SIGNOFF_JOBS:-12}
+# A top's sign-off holds up to 16 GB; three side by side ran out of memory
+# on a machine of 47 GB, so at most this many run at a time.
+TOP_SIGNOFF_SLOTS=${TOP_SIGNOFF_SLOTS:-2}
 LOG_DIR=build/logs
 # revisions built beside the base: the final revision and the 1.0 GHz speed
 # grade unless REVISIONS names fewer
@@ -54,6 +57,25 @@ step() {
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
     return 1
   fi
+}
+
+# Run a command while holding one of the top sign-off slots, waiting for
+# a free one first.
+with_top_slot() {
+  local slot fd rc
+  while true; do
+    for slot in $(seq 1 "$TOP_SIGNOFF_SLOTS"); do
+      exec {fd}> "$LOG_DIR/top_signoff_slot_$slot.lock"
+      if flock -n "$fd"; then
+        "$@"
+        rc=$?
+        exec {fd}>&-
+        return $rc
+      fi
+      exec {fd}>&-
+    done
+    sleep 20
+  done
 }
 
 not_run() {
@@ -215,7 +237,7 @@ revision() {
   checks=$!
   passed "${suffix}_slice_signoff"
   if passed base_top; then
-    step "lobelia_dpi_$suffix-signoff" signoff_full "signoff/lobelia_dpi_$suffix.toml" "$LAST_SIGNOFF_JOBS"
+    with_top_slot step "lobelia_dpi_$suffix-signoff" signoff_full "signoff/lobelia_dpi_$suffix.toml" "$LAST_SIGNOFF_JOBS"
   else
     not_run "lobelia_dpi_$suffix-signoff" "the base top did not pass"
   fi
@@ -234,7 +256,7 @@ done
 
 # base top sign-off, then the checks on its databases
 if passed base_top; then
-  step lobelia_dpi-signoff signoff_full signoff/lobelia_dpi.toml "$THREADS"
+  with_top_slot step lobelia_dpi-signoff signoff_full signoff/lobelia_dpi.toml "$THREADS"
   database_checks ""
 else
   not_run "lobelia_dpi-signoff and the database checks" "the base top did not pass"

@@ -8,7 +8,8 @@ two scan engines with four 256x64 transition banks apiece, a 64x64 window
 buffer, a class map, a match reporter and the metadata update. The top level
 `lobelia_dpi` dispatches windows over four column links, merges metadata in
 arrival order, arbitrates match records and holds the register port. The
-block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros.
+block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros, and as a
+speed grade at 1.0 GHz in the same outlines and pins.
 
 <img src="runs/release_1_0c_top.png" width="360" alt="routed top level of release 1.0: eight slices around the spine">
 
@@ -19,6 +20,31 @@ review of the plan is in [Design review](doc/design_review.rst). Run records
 are in [Run records](runs/index.rst).
 
 ## Status
+
+Release 1.1 is commit b65552a, from run [release_1_1](runs/release_1_1.rst):
+one `make signoff RELEASE=1 THREADS=8` from a clean checkout rebuilt the
+base revision, the final revision and the speed grade at 1.0 GHz at both
+levels, ran `signoff run --release` on all six configurations and every
+own check of the three revisions. 94 of its 97 steps passed:
+
+- `dpi_slice`, `dpi_slice_final`, `lobelia_dpi` and `dpi_slice_1g`:
+  `SIGNOFF PASS`, signed off in the run.
+- `lobelia_dpi_1g`: every check passed but crossings, whose one item is a
+  'tool:' row of `signoff/pending` (below); under `--release` the row
+  fails, so its verdict is `SIGNOFF FAIL` and it is not signed off.
+- `lobelia_dpi_final`: the kernel killed its sign-off for want of memory
+  680 s into it, with three tops' sign-offs and flows side by side, and the
+  IR sum that reads it failed with it. The same sign-off and its checks,
+  run again after the run on the same build and checkout, gave
+  `SIGNOFF PASS` and passed. That is not the one clean run that a release
+  asks for, and is listed as open.
+
+Every own check of the three revisions passed in the run (the final
+revision's IR sum in the second sign-off), each with its self-test. The
+base and final revisions' figures equal those of release 1.0. The table
+gives release 1.1's figures, all from run `release_1_1` at commit b65552a
+(the final top's sign-off figures and IR sum from its second sign-off on
+the same build).
 
 Release 1.0 is commit ab694eb, from run [release_1_0e](runs/release_1_0e.rst),
 which rebuilt both revisions at both levels from one clean checkout with
@@ -56,41 +82,42 @@ top's own (review R26); each round's routes are now checked against every
 neighbour, and input port paths are repaired with 10 ps more hold. In
 `release_1_0c` (commit a754937) the final slice's worst byte loop path was
 2.1 ps longer than the base's (review R27); each setup repair of the final
-slice now bounds the loop by the base's routed figure. All figures below
-are from `release_1_0e`, commit ab694eb.
+slice now bounds the loop by the base's routed figure. Release 1.1
+reproduced every figure of `release_1_0e` for both revisions.
 
-| Target | Limit | Base revision (release_1_0e) | Final revision (release_1_0e) |
-|---|---|---|---|
-| Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 |
-| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 |
-| Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps |
-| Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps |
-| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.4 ps |
-| Hold of the top, extracted | no negative slack | `func` and `shift` +2.1 ps FF | `shift` +5.0 ps SS, `func` +7.6 ps FF |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +50.6 ps SS, hold +2.1 ps FF | setup +38.0 ps SS, hold +5.0 ps SS (`shift`) |
-| Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps from the bank clock pin (418.4 ps from read data) | 645.3 ps (405.5 ps) |
-| Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 224.4 to 225.0 ps | 209.9 to 215.6 ps |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 42.8 ps | 466.2 ps and 54.5 ps |
-| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 41.0 ps | slice 37.1 ps, top 35.4 ps |
-| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.9 ps |
-| SLVT share | at most 28% | 8.29% flat | 7.10% flat |
-| Flat utilization | 50% base, about 54% final | 50.29% | 52.19% |
-| Channels between slices | at most 12 um | 11.88 um | 11.88 um |
-| Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change |
-| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% |
-| DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,292 flat | 29,090 a slice, 260,354 flat |
-| Power, sign-off workload | none | 476.5 mW | 478.7 mW |
-| Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% |
+| Target | Limit | Base revision (release_1_1, b65552a) | Final revision (release_1_1, b65552a) | Speed grade, 1.0 GHz (release_1_1, b65552a) |
+|---|---|---|---|---|
+| Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 | 4.036 |
+| First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 | 77 |
+| Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps | +35.5 ps |
+| Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps | +5.7 ps |
+| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.4 ps | +17.5 ps |
+| Hold of the top, extracted | no negative slack | `func` and `shift` +2.1 ps FF | `shift` +5.0 ps SS, `func` +7.6 ps FF | `func` and `shift` +6.5 ps FF |
+| Flat timing, both modes, SS, TT, FF | no negative slack | setup +50.6 ps SS, hold +2.1 ps FF | setup +38.0 ps SS, hold +5.0 ps SS (`shift`) | setup +27.8 ps SS, hold +5.7 ps FF |
+| Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps from the bank clock pin (418.4 ps from read data) | 645.3 ps (405.5 ps) | 642.4 ps (402.6 ps) |
+| Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps | 244.9 ps and 46.4 ps |
+| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 224.4 to 225.0 ps | 209.9 to 215.6 ps | 213.1 to 216.6 ps |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 42.8 ps | 466.2 ps and 54.5 ps | 472.9 ps and 61.3 ps |
+| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 41.0 ps | slice 37.1 ps, top 35.4 ps | slice 37.4 ps, top 34.0 ps |
+| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.9 ps | slice 49.8 ps, top 51.9 ps |
+| SLVT share | at most 28% | 8.29% flat | 7.10% flat | 7.01% flat |
+| Flat utilization | 50% base, about 54% final | 50.29% | 52.19% | 52.34% |
+| Channels between slices | at most 12 um | 11.88 um | 11.88 um | 11.88 um |
+| Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change | slice and top: no change |
+| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% | VDD 2.048%, VSS 1.767% |
+| DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker | no judged marker |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,292 flat | 29,090 a slice, 260,354 flat | 29,465 a slice, 263,389 flat |
+| Power, sign-off workload | none | 476.5 mW | 478.7 mW | 531.5 mW |
+| Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% | slice and top 100% and 100% |
 
 DRC is judged on the windows that sign-off draws (337 of 1,682 at a top, 36
 of 156 in a slice). After the release run, sign-off's drc check drew four
 more samples of each top and six more of each slice with `--seed` on the
 release build, and every draw passed (run `release_1_0e`). The draws
-overlap, and the windows that no draw covered were not checked.
+overlap, and the windows that no draw covered were not checked. Release 1.1
+judged only the windows of each level's default draw.
 
 Closed:
 
@@ -124,9 +151,19 @@ Closed:
   twelfth bad input, run in `release_1_0e`).
 - `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF for each corner and SDC for each mode of each level and revision,
-  run on the release build of both revisions.
+  run on the release build of both revisions of release 1.0 (not on the
+  build of release 1.1).
+- Release 1.1's run (`release_1_1`, commit b65552a) reproduced every
+  figure of both revisions of release 1.0, and signed off the speed
+  grade's slice.
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
+
+- Release 1.1's run was not clean for the final revision: the kernel
+  killed the final top's sign-off for want of memory, and the IR sum that
+  reads it failed with it. Both passed when run again on the same build
+  after the run (`release_1_1`). `scripts/signoff_all.sh` now runs at most
+  two top sign-offs at a time; no whole `make signoff` has run with it.
 
 - The hold rounds' route check (review R25) reports corner spacing
   markers that sign-off does not, between nets that no round routed; it
@@ -135,69 +172,65 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
 - Hold passes with little margin at the top: +2.1 ps at FF in the base top
   (`link_data[177]` into the register port's read data) and +5.0 ps at SS
   in scan shift in the final top (the acknowledge synchronizer), both in
-  `release_1_0e`.
+  `release_1_0e` and again in `release_1_1`.
 - The mutant survivors that change only which engine takes a window (three
   in the base draws, two in the final) stay survivors.
 
-### Speed grade at 1.0 GHz: built in development runs, not signed off
+### Speed grade at 1.0 GHz: release 1.1
 
 The speed grade is the final revision with `core_clk` at 1000 ps, in the
 base's outlines, pins and macros (levels `dpi_slice_1g` and
 `lobelia_dpi_1g`, see Speed grade at 1.0 GHz in the design specification).
-Release 1.1 has not been made, and no level of the speed grade is signed
-off by a release run. What stands, at the commits named:
+Release 1.1 is commit b65552a, from run
+[release_1_1](runs/release_1_1.rst): one `make signoff RELEASE=1
+THREADS=8` from a clean checkout rebuilt the base, the final revision and
+the speed grade at both levels, and ran `signoff run --release` on all six
+configurations and every own check of the three revisions (94 of 97 steps
+passed, 3 h 39 min). Its figures are the speed-grade column of the table
+above.
 
-- The speed grade's limits are copied into `signoff/`, and `signoff lock`
-  passes. The core period is set once in each level's functional
-  constraints, and `constraints/speed_1g.sdc` sets 1000 ps ahead of them.
-  The SDC that the base's routed slice and top get from the new files is
-  the same as from the old ones (`scripts/write_constraints.tcl`, compared
-  once at commit 9ef73ba; the comparison is not a check that CI runs).
-  With the flow files of commit 376f7ef the base and final revisions'
-  netlists came out byte for byte as in release 1.0, and the base slice's
-  floorplan and placement databases too (compared once, run `speed_1g_b`).
-- `eco/1g/bench.patch` sets the 18-cycle minimum core reset (review S5)
-  and the core periods of the runs: 1000 ps, and 1007 ps for the
-  register and reset runs (review S1). sign-off's bench check passes on
-  both speed-grade levels (16 of 16 items at the top), with 4.036 cycles a
-  window and 77 cycles of latency. CI runs the lock, design and bench
-  checks of both speed-grade configurations.
+- `dpi_slice_1g`: `SIGNOFF PASS` under `--release`, with its `[frozen]`
+  outline, pins and pin order, signed off.
+- `lobelia_dpi_1g`: every check passed under `--release` but crossings,
+  whose one item is the 'tool:' row of `signoff/pending` (below), so the
+  verdict is `SIGNOFF FAIL` with crossings as its only failed check, and
+  the top is not signed off. `[frozen]` outline, pins and pin order
+  passed. Setup +17.5 ps at SS, hold +6.5 ps at FF; the core outputs from
+  the reset, which release 1.0's slacks less 111 ps put at about -64 ps,
+  meet their budget with +60.9 ps.
+- Every own check of the speed grade passed in the run, with its
+  self-test (12 of 12 bad inputs caught): four-state simulation, SLVT
+  share, flat utilization, channels, flat clock insertion and skew, clock
+  slew at every tree pin at SS, TT and FF, IR sum, scan shift of all 19
+  chains, flat timing in both modes at SS, TT and FF at 1000 ps, and the
+  check of the reset copies with its bad input.
+- Review S1 to S5 (design review, Speed grade findings): the register and
+  reset runs at 1007 ps and the rest at 1000 ps (S1), the macro power and
+  the drop shared as 1.2% and 1.8% (S2: slice 1.035%, top 1.014%, sum
+  2.048% on VDD), port registers within 9.2 ps and 10.6 ps of their
+  level's mean clock arrival against 45 ps (S3), the reset term from the
+  synchronizer's last stage or a parallel copy (S4), and the 18-cycle
+  minimum core reset (S5), each covered in `release_1_1`.
+- `eco/1g/bench.patch` sets the 18-cycle minimum core reset and the core
+  periods of the runs; sign-off's bench check passed on both speed-grade
+  levels (4.036 cycles a window, 77 cycles of latency). CI runs the lock,
+  design and bench checks of both speed-grade configurations.
 - `eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid`
   with copies of the core reset synchronizer's last stage, loaded from its
-  first stage (review S4), in place of the reset's fan-out across the
-  spine. Synthesis merged the last stage with the copy for `win_ready`, so
-  that output takes its reset term from the last stage itself, which the
-  review allows; the other two have copies of their own.
-  `make check-reset-copies-1g` checks that structure in the routed
-  netlist, and fails on its bad input.
-- Mutants on the speed grade's top RTL: 30 of 30 and 18 of 20 in control,
-  coverage 100% of lines and branches. The two survivors are those of the
-  final revision, and all eleven equivalence proofs of the survivors pass
+  first stage (review S4). Mutants on the speed grade's RTL: top 30 of 30
+  and 18 of 20 in control, slice 26 of 30 and 20 of 20, coverage 100% of
+  lines and branches; the eleven equivalence proofs of the survivors pass
   on the speed grade's RTL, each failing on its bad input
   (`make mutant-proofs-1g`, commit 0db3aa3).
-- The slice `dpi_slice_1g` gave `SIGNOFF PASS` in run
-  [speed_1g_a](runs/speed_1g_a.rst) (commit 7279947, with `--record`, not
-  `--release`): setup +35.5 ps at SS, hold +5.7 ps at FF, byte loop
-  642.4 ps, static drop 1.004% and 1.035% against its 1.2% share, port
-  registers within 9.2 ps of the mean clock arrival.
-- The top `lobelia_dpi_1g` was routed and signed off in run
-  [speed_1g_b](runs/speed_1g_b.rst) (flow files of commit 553317c, not
-  `--release`): setup +16.9 ps at SS, hold +7.2 ps at FF, 338 core port
-  registers within 10.1 ps of the mean clock arrival (review S3), static
-  drop VDD 1.014% and VSS 0.763% against the top's 1.8% (review S2),
-  gate simulation 24 of 24, and every check but three passed. It gave
-  `SIGNOFF FAIL`: routing and drc each found one corner spacing marker on
-  M3 between a net that the func hold round had routed again and a held
-  clock leaf net, and crossings is open (below). Its figures are in
-  `runs/signoff.csv`.
-- Every own check of the speed grade passed on that run's databases and
-  reports: four-state simulation, SLVT share (7.01% flat), flat
-  utilization (52.33%), channels (11.88 um), flat clock insertion and skew
-  (472.7 and 61.5 ps at SS), clock slew at every tree pin (at most
-  51.9 ps), IR sum (VDD 2.048%, VSS 1.767%), scan shift of all 19 chains,
-  flat timing in both modes at SS, TT and FF at 1000 ps (setup +27.0 ps,
-  hold +5.7 ps), the check of the reset copies, and the self-test with 12
-  of 12 bad inputs caught. `make handoff-1g` wrote the speed grade's views.
+- The base and final revisions, rebuilt in the same run with the flow
+  files that they now share with the speed grade, came out with the same
+  figures as in `release_1_0e`. The base signed off in the run. The final
+  top's sign-off was killed by the kernel for want of memory while three
+  tops' sign-offs and flows ran side by side; the same sign-off and the checks that read it, run again on the same build
+and checkout after the run, gave `SIGNOFF PASS` and passed.
+- `make handoff-1g` wrote the speed grade's views (GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF per corner, SDC per mode) from the release
+  build after the run, in 6 min 35 s at 4 threads.
 
 Open for the speed grade:
 
@@ -207,33 +240,22 @@ Open for the speed grade:
   item stands in `signoff/pending` as a 'tool:' row, with
   `make check-reset-copies-1g` in its place, so the top is at best
   `SIGNOFF OPEN`, and under `--release`, where nothing may be open, it
-  fails.
-- The release run of 1.1 (`make signoff RELEASE=1`) has not been made. The
-  constraints and flow files that the final revision shares with the base
-  changed (the period variable, the reading of several SDC files, the
-  synthesis option for kept registers, and the global route's and hold
-  rounds' repair of inputs held by case analysis), so release 1.1
-  rebuilds all three revisions, in 97 steps.
-- The top's routed database of run `speed_1g_b` breaks corner spacing
-  once. The marker came from the func hold round's ECO route, after the
-  round had repaired the slew of `scan_mode`, which both modes hold by
-  case analysis, so that no earlier repair saw it. The top's global route
-  now repairs that slew ahead of detailed routing (commit d8022e0);
-  a global route with it buffered the net (11 buffers in 4 nets), but no
-  routed database or sign-off of the speed grade's top has been made with
-  it. The base and final revisions name no such input and are unchanged
-  by it.
+  fails. No run without `--release` was made of the release build.
 - The copies for `win_ready` and `meta_valid` were placed beside the
   dispatcher and the metadata merge, 192 and 185 um from their west-edge
   pins, not at the pin edge that the review names; their paths meet their
-  budgets (output setup +60.4 ps at SS for `win_ready`).
+  budgets (output setup +60.9 ps at SS for `win_ready`).
+- Hold at the speed grade's top stands on the flows' 5 ps margin: +6.5 ps
+  at FF on the register port's write data, +5.7 ps in the flat timing
+  inside a slice.
 - When its route check still names a net after three rounds, the hold
   rounds end with the line "hold still misses after 3 rounds", which
-  names the wrong cause.
+  names the wrong cause (seen in run `speed_1g_b`).
 - Synthesis merges equal registers: the base and final tops' four column
   registers of the slices' core reset (`slice_reset_n_q`) came out as one
   flop, which drives all eight slices, and the speed grade's last reset
-  stage merged with a copy. Timing and the bench passed with both.
+  stage merged with the copy for `win_ready`. Timing and the bench passed
+  with both.
 
 ## RTL freeze
 
@@ -302,7 +324,10 @@ top's global placement, so each waits for its base. With `make signoff RELEASE=1
 `signoff run` applies the release bars and compares its figures with
 `runs/signoff.csv`. `make signoff RECORD=1` writes that file instead, and
 the two cannot be combined. With two revisions the whole command took three to
-five hours at 8 threads; with three it has not yet run. It runs outside CI.
+five hours at 8 threads, and with three 3 h 39 min (run `release_1_1`).
+Each top's sign-off holds up to 16 GB of memory, and at most two run at a
+time (`TOP_SIGNOFF_SLOTS`, after three side by side ran out of memory on
+47 GB in that run). It runs outside CI.
 
 The checks also run on their own. `make checks` runs them on the base
 revision, and `make checks-final` on the final revision's sources, databases
