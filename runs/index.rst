@@ -272,6 +272,18 @@ estimate.
      - 0
      - none judged
      - 52.34% flat (speed grade), 263,389 cells
+   * - ``release_1_1b``
+     - 6038e75
+     - release 1.1 rerun: all three revisions rebuilt by ``make signoff
+       RELEASE=1`` with two top sign-offs at a time; 96 of 97 steps;
+       five configurations signed off, the speed grade's top failing only
+       on the crossings 'tool:' row; figures equal ``release_1_1``
+     - slices +150.5, +122.6, +35.5; tops +47.5, +47.4, +17.5
+     - 0
+     - slices +6.3, +6.2, +5.7; tops +2.1, +5.0, +6.5
+     - 0
+     - none judged
+     - 52.34% flat (speed grade), 263,389 cells
 
 Sizing
 ------

@@ -21,30 +21,30 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.1 is commit b65552a, from run [release_1_1](runs/release_1_1.rst):
-one `make signoff RELEASE=1 THREADS=8` from a clean checkout rebuilt the
-base revision, the final revision and the speed grade at 1.0 GHz at both
-levels, ran `signoff run --release` on all six configurations and every
-own check of the three revisions. 94 of its 97 steps passed:
+Release 1.1 is commit 6038e75, from run [release_1_1b](runs/release_1_1b.rst):
+one `make signoff RELEASE=1 THREADS=8` from a clean checkout on a new
+machine rebuilt the base revision, the final revision and the speed grade
+at 1.0 GHz at both levels, ran `signoff run --release` on all six
+configurations and every own check of the three revisions, in 4 h 23 min.
+96 of its 97 steps passed:
 
-- `dpi_slice`, `dpi_slice_final`, `lobelia_dpi` and `dpi_slice_1g`:
-  `SIGNOFF PASS`, signed off in the run.
-- `lobelia_dpi_1g`: every check passed but crossings, whose one item is a
-  'tool:' row of `signoff/pending` (below); under `--release` the row
-  fails, so its verdict is `SIGNOFF FAIL` and it is not signed off.
-- `lobelia_dpi_final`: the kernel killed its sign-off for want of memory
-  680 s into it, with three tops' sign-offs and flows side by side, and the
-  IR sum that reads it failed with it. The same sign-off and its checks,
-  run again after the run on the same build and checkout, gave
-  `SIGNOFF PASS` and passed. That is not the one clean run that a release
-  asks for, and is listed as open.
+- `dpi_slice`, `dpi_slice_final`, `lobelia_dpi`, `lobelia_dpi_final` and
+  `dpi_slice_1g`: `SIGNOFF PASS`, signed off in the run.
+- `lobelia_dpi_1g`: every check passed but crossings, whose one failed
+  item is a 'tool:' row of `signoff/pending` (below); under `--release`
+  the row fails, so its verdict is `SIGNOFF FAIL` and it is not signed
+  off.
 
-Every own check of the three revisions passed in the run (the final
-revision's IR sum in the second sign-off), each with its self-test. The
-base and final revisions' figures equal those of release 1.0. The table
-gives release 1.1's figures, all from run `release_1_1` at commit b65552a
-(the final top's sign-off figures and IR sum from its second sign-off on
-the same build).
+Every own check of the three revisions passed in the run, each with its
+self-test. Every figure equals that of the earlier run of release 1.1,
+[release_1_1](runs/release_1_1.rst) (commit b65552a, whose RTL,
+constraints and flow 6038e75 keeps unchanged), and the base and final
+revisions' figures equal those of release 1.0. The table's figures come
+from `release_1_1` at b65552a and were reproduced by `release_1_1b` at
+6038e75. In `release_1_1` the final top's sign-off was killed for want of
+memory with three top sign-offs side by side; `scripts/signoff_all.sh`
+now runs at most two at a time, and `release_1_1b` is the first whole
+run with that limit.
 
 Release 1.0 is commit ab694eb, from run [release_1_0e](runs/release_1_0e.rst),
 which rebuilt both revisions at both levels from one clean checkout with
@@ -85,7 +85,7 @@ neighbour, and input port paths are repaired with 10 ps more hold. In
 slice now bounds the loop by the base's routed figure. Release 1.1
 reproduced every figure of `release_1_0e` for both revisions.
 
-| Target | Limit | Base revision (release_1_1, b65552a) | Final revision (release_1_1, b65552a) | Speed grade, 1.0 GHz (release_1_1, b65552a) |
+| Target | Limit | Base revision (release_1_1 at b65552a, equal in release_1_1b at 6038e75) | Final revision (release_1_1 at b65552a, equal in release_1_1b at 6038e75) | Speed grade, 1.0 GHz (release_1_1 at b65552a, equal in release_1_1b at 6038e75) |
 |---|---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 | 77 |
@@ -153,17 +153,12 @@ Closed:
   SPEF for each corner and SDC for each mode of each level and revision,
   run on the release build of both revisions of release 1.0 (not on the
   build of release 1.1).
-- Release 1.1's run (`release_1_1`, commit b65552a) reproduced every
-  figure of both revisions of release 1.0, and signed off the speed
-  grade's slice.
+- Release 1.1's run (`release_1_1b`, commit 6038e75) signed off both
+  revisions of release 1.0 again with every figure unchanged, and the
+  speed grade's slice; `release_1_1` (commit b65552a) gave the same
+  figures.
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
-
-- Release 1.1's run was not clean for the final revision: the kernel
-  killed the final top's sign-off for want of memory, and the IR sum that
-  reads it failed with it. Both passed when run again on the same build
-  after the run (`release_1_1`). `scripts/signoff_all.sh` now runs at most
-  two top sign-offs at a time; no whole `make signoff` has run with it.
 
 - The hold rounds' route check (review R25) reports corner spacing
   markers that sign-off does not, between nets that no round routed; it
@@ -181,13 +176,14 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
 The speed grade is the final revision with `core_clk` at 1000 ps, in the
 base's outlines, pins and macros (levels `dpi_slice_1g` and
 `lobelia_dpi_1g`, see Speed grade at 1.0 GHz in the design specification).
-Release 1.1 is commit b65552a, from run
-[release_1_1](runs/release_1_1.rst): one `make signoff RELEASE=1
+Release 1.1 is commit 6038e75, from run
+[release_1_1b](runs/release_1_1b.rst): one `make signoff RELEASE=1
 THREADS=8` from a clean checkout rebuilt the base, the final revision and
 the speed grade at both levels, and ran `signoff run --release` on all six
-configurations and every own check of the three revisions (94 of 97 steps
-passed, 3 h 39 min). Its figures are the speed-grade column of the table
-above.
+configurations and every own check of the three revisions (96 of 97 steps
+passed, 4 h 23 min). Its figures equal those of the earlier run
+[release_1_1](runs/release_1_1.rst) (commit b65552a, 94 of 97 steps,
+3 h 39 min), which are the speed-grade column of the table above.
 
 - `dpi_slice_1g`: `SIGNOFF PASS` under `--release`, with its `[frozen]`
   outline, pins and pin order, signed off.
@@ -224,13 +220,15 @@ above.
   (`make mutant-proofs-1g`, commit 0db3aa3).
 - The base and final revisions, rebuilt in the same run with the flow
   files that they now share with the speed grade, came out with the same
-  figures as in `release_1_0e`. The base signed off in the run. The final
-  top's sign-off was killed by the kernel for want of memory while three
-  tops' sign-offs and flows ran side by side; the same sign-off and the checks that read it, run again on the same build
-and checkout after the run, gave `SIGNOFF PASS` and passed.
+  figures as in `release_1_0e`. The base signed off in the run. In
+  `release_1_1` the final top's sign-off was killed by the kernel for
+  want of memory while three tops' sign-offs and flows ran side by side;
+  in `release_1_1b`, with at most two top sign-offs at a time, the final
+  top signed off in the run.
 - `make handoff-1g` wrote the speed grade's views (GDS, LEF, Liberty at
-  SS, TT and FF, netlist, SPEF per corner, SDC per mode) from the release
-  build after the run, in 6 min 35 s at 4 threads.
+  SS, TT and FF, netlist, SPEF per corner, SDC per mode) from the build of
+  `release_1_1` after that run, in 6 min 35 s at 4 threads; it was not
+  run on the build of `release_1_1b`.
 
 Open for the speed grade:
 
@@ -240,7 +238,7 @@ Open for the speed grade:
   item stands in `signoff/pending` as a 'tool:' row, with
   `make check-reset-copies-1g` in its place, so the top is at best
   `SIGNOFF OPEN`, and under `--release`, where nothing may be open, it
-  fails. No run without `--release` was made of the release build.
+  fails. No run without `--release` was made of either release build.
 - The copies for `win_ready` and `meta_valid` were placed beside the
   dispatcher and the metadata merge, 192 and 185 um from their west-edge
   pins, not at the pin edge that the review names; their paths meet their
@@ -324,7 +322,7 @@ top's global placement, so each waits for its base. With `make signoff RELEASE=1
 `signoff run` applies the release bars and compares its figures with
 `runs/signoff.csv`. `make signoff RECORD=1` writes that file instead, and
 the two cannot be combined. With two revisions the whole command took three to
-five hours at 8 threads, and with three 3 h 39 min (run `release_1_1`).
+five hours at 8 threads, and with three 3 h 39 min (run `release_1_1`) and, with at most two top sign-offs at a time, 4 h 23 min (run `release_1_1b`).
 Each top's sign-off holds up to 16 GB of memory, and at most two run at a
 time (`TOP_SIGNOFF_SLOTS`, after three side by side ran out of memory on
 47 GB in that run). It runs outside CI.
