@@ -347,6 +347,7 @@ module lobelia_dpi_tb;
 
   // Register master on cfg_clk, driven at the falling edge
   bit access_dropped = 1'b0;
+  int ack_hold_cycles = 0;
 
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
@@ -378,6 +379,9 @@ module lobelia_dpi_tb;
       end
     end while (!reg_ack);
     rdata = reg_rdata;
+
+    // a slow master lowers its request some cycles after the acknowledge
+    repeat (ack_hold_cycles) @(negedge cfg_clk);
     reg_req = 1'b0;
 
     // idle address and data are scrambled to show up a capture at the wrong time
@@ -1232,6 +1236,66 @@ module lobelia_dpi_tb;
     $display("[tb] reset_access: %s swept over %0d cycles of a read and of a write", name, span + 1);
   endtask
 
+  // Start a table or class-map write, assert a core reset 'delay' ns after
+  // the request so that it meets the write's acknowledge, and make the next
+  // accesses right behind it. Each must be performed once and answered with
+  // its own data.
+  task automatic write_then_next(input bit class_write, input real delay, input int reset_cycles,
+                                 input int hold, output bit late);
+    logic [31:0] value;
+    logic [31:0] data;
+    value = $urandom;
+    late = 1'b0;
+    ack_hold_cycles = hold;
+    fork
+      begin
+        if (class_write)
+          reg_write(CLASS_WRITE, {19'd0, 5'($urandom), 8'($urandom)});
+        else
+          reg_write(TABLE_WRITE, {22'd0, 2'($urandom), 8'($urandom)});
+        ack_hold_cycles = 0;
+        reg_write(TABLE_LO, value);
+        reg_read(TABLE_LO, data);
+      end
+      begin
+        wait (reg_req);
+        #(delay);
+        core_reset(reset_cycles);
+      end
+      begin
+        wait (reg_req);
+        @(posedge reg_ack);
+        late = !core_rst_n;
+      end
+    join
+    if (data !== value)
+      fail($sformatf("%s write, core reset %.1f ns after the request, reg_req held %0d cycles: next TABLE_LO read returned %08h, expected %08h",
+                     class_write ? "class-map" : "table", delay, hold, data, value));
+    expect_register(TABLE_LO, 32'hFFFFFFFF, value, "TABLE_LO written after an access that met a core reset");
+  endtask
+
+  task automatic next_after_reset();
+    bit late;
+    int reset_cycles;
+    int hold;
+    int hits;
+    reg_write(CTRL, 32'h0);
+    wait_drained("before the writes that a core reset meets");
+    hits = 0;
+    for (int step = 0; step < 192; step++) begin
+      reset_cycles = step % 8 < 6 ? CORE_RESET_CYCLES : 48;
+      hold = step % 8 < 6 ? step % 4 : 4 + $urandom_range(16);
+      write_then_next(step % 2, 16.0 + real'((step / 8) % 24), reset_cycles, hold, late);
+      if (late)
+        hits++;
+      wait_core($urandom_range(40));
+    end
+    $display("[tb] reset_access: %0d of 192 writes acknowledged during a core reset, each followed at once by the next access",
+             hits);
+    if (hits < 40)
+      fail($sformatf("only %0d of 192 writes acknowledged during a core reset", hits));
+  endtask
+
   task automatic test_reset_access();
     longint begin_cycle;
     int read_cycles;
@@ -1255,6 +1319,9 @@ module lobelia_dpi_tb;
     sweep(1'b1, 1'b0, read_cycles + 2);
     sweep(1'b0, 1'b1, read_cfg_cycles + 1);
     sweep(1'b1, 1'b1, read_cfg_cycles + 1);
+
+    // a core reset at a table or class-map write's acknowledge, then the next access
+    next_after_reset();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1547,6 +1614,7 @@ module lobelia_dpi_tb;
     win_valid = 1'b0;
     reg_req = 1'b0;
     access_dropped = 1'b0;
+    ack_hold_cycles = 0;
     abandon = 1'b0;
     drive_index = -1;
     windows_driven = 0;
