@@ -192,7 +192,7 @@ Register access against a core reset            The core side performs the acces
                                                 while ``reg_ack`` is high.
 Register access against a config reset          The access is dropped if the core side has not taken it yet, and
                                                 performed if it has, so you repeat the access after the reset. The
-                                                front end waits for the core side's acknowledge to fall, then takes
+                                                front end waits for the core side to report itself idle, then takes
                                                 the next request.
 =============================================== =================================================================
 

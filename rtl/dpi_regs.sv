@@ -41,6 +41,8 @@ module dpi_regs
   logic        front_take;
   logic        core_ack_q;
   logic        core_ack_sync;
+  logic        core_idle_q;
+  logic        core_idle_sync;
   logic [31:0] core_rdata_q;
 
   dpi_sync ack_sync (
@@ -49,9 +51,17 @@ module dpi_regs
     .q   (core_ack_sync)
   );
 
-  // Take a request only once the core has dropped its acknowledge, which
-  // also covers an acknowledge still pending from before a config reset.
-  assign front_take = cfg_rst_n & !front_request_q & reg_req & !core_ack_sync;
+  dpi_sync idle_sync (
+    .clk (cfg_clk),
+    .d   (core_idle_q),
+    .q   (core_idle_sync)
+  );
+
+  // Take a request only while the core reports itself idle. A low
+  // acknowledge alone is not enough, because the core repeats an access
+  // after a core reset with its acknowledge low, and that acknowledge would
+  // then answer the next request.
+  assign front_take = cfg_rst_n & !front_request_q & reg_req & core_idle_sync;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -157,6 +167,17 @@ module dpi_regs
     else if (core_ack_q & !core_request) begin
       core_ack_q <= 1'b0;
     end
+  end
+
+  // Report idle once the request is seen low with no access in progress or
+  // acknowledged. Idle falls a cycle before the acknowledge rises and rises
+  // a cycle after it falls, so the front end never sees the two out of
+  // order.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_idle_q <= 1'b0;
+    else
+      core_idle_q <= !core_request & !busy_q & !core_ack_q;
   end
 
   // write control and status

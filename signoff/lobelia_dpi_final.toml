@@ -47,8 +47,8 @@ reason = "scan flops are swapped in at the floorplan and chains are stitched aft
 # design specification)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.front_request_q_reg", "u_regs.ack_sync.d_reg"]
-reason = "the register request and acknowledge each cross in a two-flop synchronizer"
+from = ["u_regs.front_request_q_reg", "u_regs.ack_sync.d_reg", "u_regs.core_idle_q_reg"]
+reason = "the register request, acknowledge and idle report each cross in a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
