@@ -20,14 +20,13 @@
      "rtl/dpi_reporter.sv",
 --- /dev/null
 +++ b/rtl/dpi_depth_limits.sv
-@@ -0,0 +1,88 @@
+@@ -0,0 +1,73 @@
 +// Depth limit registers
 +
 +module dpi_depth_limits
 +  import dpi_pkg::*;
 +(
 +  input  logic                          clk,
-+  input  logic                          rst,
 +  input  logic                          scan_en,
 +
 +  // limit write
@@ -39,8 +38,7 @@
 +  input  logic [ENGINES-1:0][3:0]       read_index,
 +  output logic [ENGINES-1:0][15:0]      read_limit,
 +
-+  // largest of all limits, valid while ready
-+  output logic                          ready,
++  // largest of all limits
 +  output logic [15:0]                   largest
 +);
 +
@@ -67,43 +65,30 @@
 +    assign limit[index] = limit_q;
 +  end
 +
-+  // Walk through the limits after every write and every reset, one a
-+  // cycle, to find the largest. The walk borrows engine 0's read port. The
-+  // port is free, because limits are written only while the block is
-+  // drained, and no window starts before the walk has ended.
-+  logic [4:0]              walk_q;
-+  logic [15:0]             largest_q;
-+  logic [ENGINES-1:0][3:0] port_index;
-+
-+  assign ready = walk_q[4];
-+
-+  // count the walk, restarted by a write or a reset
-+  always_ff @(posedge clk) begin
-+    if (rst || write_valid) begin
-+      walk_q <= 5'd0;
-+    end
-+    else if (!ready) begin
-+      walk_q <= walk_q + 5'd1;
-+    end
-+  end
-+
-+  // lend engine 0's read port to the walk
-+  always_comb begin
-+    port_index = read_index;
-+    if (!ready) begin
-+      port_index[0] = walk_q[3:0];
-+    end
-+  end
-+
 +  for (genvar engine = 0; engine < ENGINES; engine++) begin : ports
-+    assign read_limit[engine] = limit[port_index[engine]];
++    assign read_limit[engine] = limit[read_index[engine]];
 +  end
 +
-+  // keep the largest limit read so far
++  // Find the largest limit in two registered stages of four-way maxima.
++  // It follows a write two cycles later, and a core reset does not touch
++  // it. Depth writes are taken only while the block is drained and
++  // disabled, so no window can start in those two cycles.
++  logic [3:0][15:0] group_largest_q;
++  logic [15:0]      largest_q;
++
++  function automatic logic [15:0] largest_of_four(input logic [3:0][15:0] value);
++    logic [15:0] low;
++    logic [15:0] high;
++    low = value[0] > value[1] ? value[0] : value[1];
++    high = value[2] > value[3] ? value[2] : value[3];
++    return low > high ? low : high;
++  endfunction
++
 +  always_ff @(posedge clk) begin
-+    if (!ready && (walk_q == 5'd0 || read_limit[0] > largest_q)) begin
-+      largest_q <= read_limit[0];
++    for (int group = 0; group < 4; group++) begin
++      group_largest_q[group] <= largest_of_four(limit[4 * group +: 4]);
 +    end
++    largest_q <= largest_of_four(group_largest_q);
 +  end
 +
 +  assign largest = largest_q;
@@ -217,7 +202,7 @@
    output logic [WORD_W-1:0]  table_word,
    input  logic               load_done
  );
-@@ -116,6 +117,7 @@
+@@ -126,6 +127,7 @@
    logic hit_table_hi;
    logic hit_table_write;
    logic hit_class_write;
@@ -225,7 +210,7 @@
    logic write;
    logic table_request;
    logic table_allowed;
-@@ -129,14 +131,16 @@
+@@ -139,14 +141,16 @@
    assign hit_table_hi = front_addr_q == REG_TABLE_HI;
    assign hit_table_write = front_addr_q == REG_TABLE_WRITE;
    assign hit_class_write = front_addr_q == REG_CLASS_WRITE;
@@ -245,7 +230,7 @@
  
    // Acknowledge one cycle after the access, or once the table load has
    // reached every slice.
-@@ -193,6 +197,16 @@
+@@ -214,6 +218,16 @@
  
    assign table_word = {table_hi_q, table_lo_q};
  
@@ -262,7 +247,7 @@
    // count the events
    logic        frame_event_q;
    logic        window_event_q;
-@@ -260,6 +274,8 @@
+@@ -281,6 +295,8 @@
        read_value = table_lo_q;
      if (hit_table_hi)
        read_value = table_hi_q;
@@ -313,47 +298,30 @@
    );
  
    // window store
-@@ -184,6 +190,30 @@
+@@ -184,6 +190,22 @@
      .read_class  (byte_class)
    );
  
 +  // depth limits
 +  logic [ENGINES-1:0][3:0]  depth_index;
 +  logic [ENGINES-1:0][15:0] depth_limit;
-+  logic                     depth_ready;
 +  logic [15:0]              largest_limit;
 +
 +  dpi_depth_limits depth (
 +    .clk         (core_clk),
-+    .rst         (cfg_rst_q),
 +    .scan_en     (scan_en),
 +    .write_valid (depth_write),
 +    .write_index (depth_write_index),
 +    .write_limit (depth_write_limit),
 +    .read_index  (depth_index),
 +    .read_limit  (depth_limit),
-+    .ready       (depth_ready),
 +    .largest     (largest_limit)
 +  );
-+
-+  // hold window starts until the largest limit is known
-+  logic engine_start;
-+
-+  assign engine_start = start_valid && depth_ready;
 +
    // scan engines
    logic                              record_stall;
    logic [ENGINES-1:0]                record_valid;
-@@ -194,7 +224,7 @@
-       .clk             (core_clk),
-       .rst             (engine_rst_q[engine]),
-       .scan_en         (scan_en),
--      .start_valid     (start_valid),
-+      .start_valid     (engine_start),
-       .start_slot      (start_slot),
-       .start_last_byte (start_last_byte),
-       .read_request    (read_request[engine]),
-@@ -214,6 +244,9 @@
+@@ -214,6 +236,9 @@
        .bank_write_bank (bank_write_bank),
        .bank_write_word (bank_write_word),
        .bank_write_data (bank_write_data),
