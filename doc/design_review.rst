@@ -417,20 +417,12 @@ each and, where that has not yet run in full, says so.
        keep no cycle to spare.
      - moderate
      - The AND with the synchronized reset stays after each output flop.
-       Its reset term comes from the synchronizer's last stage or a
-       parallel copy of that stage at the pin edge, never through an extra
-       flop. ``reg_ack`` is not changed.
-     - Bench runs ``reset_access,test_mode`` on the speed grade's RTL,
-       passed at commit 9b6a7d6 on the final revision's RTL and at commit
-       e674ac1 with ``eco/1g/rtl.patch``, whose three copies of the core
-       reset's last stage gate ``win_ready``, ``meta_valid`` and
-       ``match_valid`` after their flops. The netlist runs passed in the
-       top's gate simulation (24 of 24 items, runs ``speed_1g_b`` and
-       ``release_1_1``), and ``make check-reset-copies-1g`` checks the
-       copies in the routed netlist, passed in ``release_1_1``; sign-off's
-       crossings check cannot classify them (a 'tool:' row in
-       ``signoff/pending``), so the top fails under ``--release`` on that
-       row alone.
+       Its reset term comes from the synchronizer's last stage, never
+       through an extra flop (the parallel copies of the last stage that
+       this fix first allowed are withdrawn by S6). ``reg_ack`` is not
+       changed.
+     - Bench runs ``reset_access,test_mode`` on the speed grade's RTL and
+       netlists (see S6).
    * - S5
      - A minimum core reset of 16 cycles lasts 16.0 ns at 1.0 GHz, which
        does not outlast four ``cfg_clk`` cycles. ``reset_access`` then
@@ -446,6 +438,27 @@ each and, where that has not yet run in full, says so.
        with the 18-cycle reset, passed at commits 9b6a7d6 and e674ac1 and in
        release run ``release_1_1``. The run at
        1000 ps with 18 cycles has not been made in this project.
+
+   * - S6
+     - The speed grade fed the output gates of ``win_ready``,
+       ``meta_valid`` and ``match_valid`` from parallel copies of the core
+       reset synchronizer's last stage, so its first stage fed three flops.
+       sign-off's crossings check failed the top on it ("stage 1 of 2
+       (u_core_reset.first_n_reg) must feed one flip-flop of its own clock
+       and nothing else"). The copies' loads and wires shorten the first
+       stage's resolution time, and copies placed apart can resolve a
+       cycle apart.
+     - serious
+     - The first stage feeds the last stage only. The last stage drives
+       one kept test bypass gate per pin group and one into the core's
+       reset distribution, so the output branches carry none of the reset's
+       fan-out. Rejected: a synchronizer per pin group (the groups would
+       release on different cycles) and a third stage (the ports would go
+       quiet one edge late).
+     - Sign-off crossings check of ``lobelia_dpi_1g`` with no pending row,
+       bench runs ``reset_access``, ``reset_traffic`` and ``test_mode`` on
+       the speed grade's RTL and netlist, and output setup at SS of the
+       three ports in the speed grade's top sign-off.
 
 Final revision cases
 --------------------

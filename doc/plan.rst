@@ -268,18 +268,17 @@ Minimum reset lengths
 ``core_rst_n`` must be low for at least 16 cycles of ``core_clk``, with the
 clock running. Synchronizing takes two cycles, the pipeline to the slices two
 more, and the clock gates must pass at least one edge with the reset applied.
-Sixteen cycles (17.8 ns) also exceed four ``cfg_clk`` cycles (16 ns), so the
-front end has sampled a falling acknowledge before the core can answer the
-same request again.
+The register crossing needs the reset to last more than two ``cfg_clk``
+cycles (8 ns) and a core cycle. The front end captures read data two
+``cfg_clk`` edges after it last samples a high acknowledge, which must be
+before the reset clears it, and an access repeated after the reset reloads
+the read data register in the first cycle out of reset. Sixteen cycles
+(17.8 ns) cover all of these with margin.
 
 In the 1.0 GHz speed grade (see Speed grade at 1.0 GHz) the minimum core
-reset is 18 cycles of ``core_clk``. Sixteen cycles last only 16.0 ns at
-1000 ps, no longer than four ``cfg_clk`` cycles, so an access that the front
-end performed before the reset could see its acknowledge only after it, and
-a write would be lost. Eighteen cycles last 18.0 ns, which outlasts the four
-config cycles by 2 ns, as the 16 cycles of the 900 MHz grade do by 1.8 ns.
-The smallest count that works at 1000 ps is 17 (17.0 ns); 18 keeps the same
-margin in time as the 900 MHz grade.
+reset is 18 cycles of ``core_clk`` (18.0 ns), which its testbench applies.
+Sixteen cycles (16.0 ns) would also meet every need above at 1000 ps, so the
+two further cycles are margin only.
 
 ``cfg_rst_n`` must be low for at least 8 cycles of ``cfg_clk``, with the clock
 running: two to synchronize, and the rest to clear the front end.
@@ -290,26 +289,36 @@ Register crossing
 ~~~~~~~~~~~~~~~~~
 
 The only crossing is a four-phase handshake. The front end takes a request
-when ``reg_req`` is high, ``reg_ack`` is low and the synchronized core
-acknowledge is low. It captures address, write enable and write data and
-raises its request toward the core. The core synchronizes the request in two
-flops, performs the access, loads its read data register, and raises its
-acknowledge. The front end synchronizes the acknowledge, captures the read
-data, raises ``reg_ack`` and waits for ``reg_req`` to fall. It then lowers its
-request, and the core lowers its acknowledge when it sees that. Address, data
-and read data are stable whenever the synchronized request or acknowledge that
-qualifies them is high.
+when ``reg_req`` is high, ``reg_ack`` is low and the core reports itself idle
+through a synchronizer of its own. It captures address, write enable and
+write data and raises its request toward the core. The core synchronizes the
+request in two flops, performs the access, loads its read data register, and
+raises its acknowledge. The front end synchronizes the acknowledge, captures
+the read data, raises ``reg_ack`` and waits for ``reg_req`` to fall. It then
+lowers its request, and the core lowers its acknowledge when it sees that.
+Address, data and read data are stable whenever the synchronized request or
+acknowledge that qualifies them is high.
+
+The core reports itself idle in the cycle after it has seen the request low
+with no access in progress and its acknowledge low, and a core reset holds
+the report low. The report falls a cycle before the acknowledge rises and
+rises a cycle after it falls, so the front end never sees a high
+acknowledge from a core that it takes to be idle.
 
 The core raises its acknowledge for a register inside the top level one cycle
 after the access. For a table, class-map or depth write it waits a fixed 16
 cycles, which covers the link registers, the slice input register and the
 configuration decode, so the write has landed in every slice.
 
-A core reset during an access drops the core's acknowledge. The front end's
-request is still high after the reset, so the core performs the access again,
-which is safe because no access has a side effect. A config reset during an
-access drops the request. The front end then waits for the core's
-acknowledge to fall before it takes the next request.
+A core reset during an access drops the core's acknowledge. If the front
+end's request is still high when the core leaves reset, the core performs
+the access again, which is safe because no access has a side effect. The
+repeat runs with the acknowledge low, and the core reports idle only after
+the repeat has ended and the request has fallen. Its acknowledge therefore
+answers the same request, never a later one, however long the master holds
+``reg_req`` after ``reg_ack``. A config reset during an access drops the
+request, and the front end then waits for the core to report itself idle
+before it takes the next request.
 
 Final revision
 --------------
@@ -350,10 +359,13 @@ the count that raises the stall flag: one in the cycle the flag is set, and
 those in the record register, the entry register, the bank read and the read
 being issued.
 
-The largest limit is found by reading the sixteen limits in turn, one a cycle,
-after every depth write and every core reset. The walk borrows engine 0's read
-port, and no window starts in the slice until the walk has ended, so it need
-not end before the write is acknowledged.
+The largest limit is kept in a register that two pipeline stages of
+four-way maxima load from the sixteen limits in every cycle, so it follows a
+depth write two cycles later and is never cleared or recomputed by a core
+reset. Depth writes are taken only while the block is drained and disabled,
+and a window can reach an engine only after the write's acknowledge and a
+write of ``CTRL.enable``, so every abandon decision uses the largest of the
+limits in force and no window waits for it.
 
 A window is abandoned when its last entry is registered, if the offset
 register, which then holds the position of the last byte, is greater than the
@@ -389,17 +401,11 @@ those of the base.
 - The minimum core reset is 18 cycles (see Minimum reset lengths).
 - ``win_ready``, ``meta_valid`` and ``match_valid`` keep their AND with the
   synchronized core reset after the output flop, cycle for cycle as in the
-  final revision. The reset term of each comes from the core reset
-  synchronizer's last stage or from a parallel copy of it: a flop loaded
-  from the first stage on the same edge as the last stage, so that it holds
-  the same level in every cycle, bypassed in test mode as the last stage
-  is. The speed grade has three copies, one for each output, in place of
-  the reset's fan-out across the spine. Synthesis may merge a copy with the
-  last stage, which then gates that output itself. sign-off's crossings
-  check takes a synchronizer only if each stage but the last feeds one flop,
-  so it cannot classify this first stage, and ``make check-reset-copies-1g``
-  checks the structure (see Reset copies in the speed grade's netlist, in
-  the verification plan).
+  final revision. The synchronizer's first stage feeds its last stage only.
+  The last stage drives four test bypass gates (``dpi_reset_gate``): one
+  into the core's reset distribution, and one for each of the three outputs,
+  so the output branches carry none of the reset's fan-out. Synthesis keeps
+  the four gates apart (``keep_modules`` in the speed grade's top settings).
 - Throughput and latency limits are those of the final revision: at most
   4.5 cycles a window and 80 cycles of latency. At 4.036 cycles a window the
   block carries about 127 Gb/s.

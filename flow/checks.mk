@@ -99,42 +99,8 @@ CHECKS_1G := $(addsuffix -1g,check-xsim check-slvt check-utilization check-chann
   check-ir-sum check-scan-shift)
 
 .PHONY: checks-1g check-selftest-1g $(CHECKS_1G)
-checks-1g: $(CHECKS_1G) check-reset-copies-1g
+checks-1g: $(CHECKS_1G)
 
 check-xsim-1g check-selftest-1g: 1g-src
 $(CHECKS_1G) check-selftest-1g: %-1g:
 	@$(MAKE) --no-print-directory $(CHECK_1G) $*
-
-# The parallel copies of the core reset synchronizer's last stage, in the
-# speed grade's top only, which sign-off's crossings check cannot classify
-# (Reset copies in the speed grade's netlist, in the verification plan). The
-# self-test moves the reset term of the gate ahead of win_ready onto the
-# first stage in a copy of the database, and the check must name that gate.
-# checks-1g runs the check, and make signoff runs both beside the speed
-# grade's database checks. The base and final checks and self-tests are
-# unchanged.
-CHECK_RESET_COPIES_DB ?= $(BUILD)/lobelia_dpi_1g/6_final.odb
-CHECK_RESET_COPIES_WORK ?= $(BUILD)/checks_1g/reset_copies_selftest
-RESET_COPIES_CAUGHT := combinational gate .* reads the first stage
-
-.PHONY: check-reset-copies-1g check-reset-copies-selftest-1g
-check-reset-copies-1g:
-	TOP_DB=$(CHECK_RESET_COPIES_DB) $(CHECK_OPENROAD) scripts/check_reset_copies.tcl
-
-check-reset-copies-selftest-1g:
-	@set -o pipefail; work=$(CHECK_RESET_COPIES_WORK); rm -rf $$work && mkdir -p $$work || exit 1; \
-	echo "selftest: reset_copies"; \
-	if ! DAMAGE=reset_first_stage DATABASE=$(CHECK_RESET_COPIES_DB) OUTPUT=$$work/top_reset_first_stage.odb \
-	    $(CHECK_OPENROAD) tests/checks/damage_database.tcl > $$work/damage_reset_first_stage.log 2>&1; then \
-	  grep '^damage:\|Error' $$work/damage_reset_first_stage.log; \
-	  echo "selftest: FAIL, could not make the reset_first_stage damage from $(CHECK_RESET_COPIES_DB)"; exit 1; \
-	fi; \
-	grep '^damage:' $$work/damage_reset_first_stage.log | head -2; \
-	log=$$work/reset_copies.log; \
-	if TOP_DB=$$work/top_reset_first_stage.odb $(CHECK_OPENROAD) scripts/check_reset_copies.tcl > $$log 2>&1; then \
-	  echo "selftest: FAIL, reset_copies MISSED, the check passed its bad input (see $$log)"; exit 1; \
-	elif ! grep -q -- '$(RESET_COPIES_CAUGHT)' $$log; then \
-	  tail -5 $$log; echo "selftest: FAIL, reset_copies MISSED, the check failed for another reason (see $$log)"; exit 1; \
-	fi; \
-	echo "selftest: reset_copies caught: $$(grep -m1 -- '$(RESET_COPIES_CAUGHT)' $$log)"; \
-	echo "selftest: PASS"

@@ -135,12 +135,6 @@ database_checks() {
   for check in check-slvt check-utilization check-channels check-clock-tree check-scan-shift; do
     step "$check$suffix" make "$check$suffix"
   done
-  # the speed grade's parallel copies of the core reset's last stage, which
-  # sign-off's crossings check cannot classify, and the check's bad input
-  if [ "$suffix" = -1g ]; then
-    step check-reset-copies-1g make check-reset-copies-1g
-    step check-reset-copies-selftest-1g make check-reset-copies-selftest-1g
-  fi
 }
 
 # checks that read the sign-off runs' reports and parasitics
@@ -272,9 +266,7 @@ echo "steps and wall times (s):"
 cat "$STEPS"
 passed=$(grep -c ' pass ' "$STEPS")
 failed=$(grep -c ' FAIL ' "$STEPS")
-# 31 steps of the base, 32 of each revision, and the speed grade's two
-# checks of its reset copies
+# 31 steps of the base and 32 of each revision
 expected=$((31 + 32 * $(wc -w <<< "$REVISIONS")))
-if [[ " $REVISIONS " == *" 1g "* ]]; then expected=$((expected + 2)); fi
 echo "signoff: $passed passed, $failed failed, $expected steps expected"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -47,8 +47,8 @@ reason = "scan flops are swapped in at the floorplan and chains are stitched aft
 # design specification)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.front_request_q_reg", "u_regs.ack_sync.d_reg"]
-reason = "the register request and acknowledge each cross in a two-flop synchronizer"
+from = ["u_regs.front_request_q_reg", "u_regs.ack_sync.d_reg", "u_regs.core_idle_q_reg"]
+reason = "the register request, acknowledge and idle report each cross in a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,13 +64,13 @@ reason = "read data is held while the synchronized acknowledge is high"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_n_reg"]
+to = ["u_core_reset.sync.stage[*]_reg"]
 reason = "asserted at the port and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.first_n_reg"]
+to = ["u_cfg_reset.sync.stage[*]_reg"]
 reason = "asserted at the port and released through its own synchronizer"
 
 [[crossing]]

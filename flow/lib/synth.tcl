@@ -57,6 +57,21 @@ if {[info exists keep_registers]} {
   }
 }
 
+# Modules that a level names in keep_modules are synthesized on their own
+# and flattened only after mapping. Synthesis would otherwise merge equal
+# gates of parallel instances, such as the test bypass gates of a reset
+# synchronizer that each feed one pin group.
+if {[info exists keep_modules]} {
+  foreach module $keep_modules {
+    # The reader makes a module of each instance, named after it.
+    select -set kept_modules "$module" "$module\$*"
+    select -assert-any @kept_modules
+    setattr -mod -set keep_hierarchy 1 @kept_modules
+    puts "synth: keeping the instances of $module apart:"
+    select -list @kept_modules
+  }
+}
+
 # generic synthesis, flattened
 synth -top $design -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -run fine: -noabc
@@ -85,6 +100,10 @@ foreach lib $libs { lappend lib_args -liberty $lib }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $constraints -D $synth_period_ps
 
+if {[info exists keep_modules]} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+}
 splitnets
 opt_clean -purge
 

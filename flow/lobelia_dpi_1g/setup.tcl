@@ -12,6 +12,6 @@ set slice_gds build/dpi_slice_1g/6_final.gds
 set synth_period_ps 1000
 set sdc_func {constraints/speed_1g.sdc constraints/lobelia_dpi.func.sdc}
 
-# The three copies of the core reset's last stage, which gate the core
-# outputs at their pins, stay three flops.
-set keep_registers {u_core_reset.copies*copy_n}
+# The test bypass gates of the core reset's last stage, one for the reset's
+# fan-out and one for each core output group, stay apart.
+set keep_modules {dpi_reset_gate}

@@ -185,125 +185,6 @@ proc invert_gate_test_enable {} {
   puts "damage: [$gate getName]/SE inverted from [$enable getName], $most clock pins below it"
 }
 
-# Cells with one signal input and one signal output, and no clock pin:
-# buffers and inverters, which pass a net on.
-proc wire_cell {inst} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    if {[$mterm getSigType] eq "CLOCK"} { return 0 }
-    if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc clocked {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
-  }
-  return 0
-}
-
-# Flops whose D pin a net reaches through buffers and inverters
-proc d_loads {net} {
-  set flops {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[$net getId] in $seen} continue
-    lappend seen [$net getId]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[wire_cell $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-        }
-      } elseif {[clocked $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend flops $inst
-      }
-    }
-  }
-  return $flops
-}
-
-# Driver of a net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-# Whether one of the flops lies in the fan-in of a net through combinational
-# cells
-proc reads_flop {net flops} {
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[$net getId] in $seen} continue
-    lappend seen [$net getId]
-    set pin [net_driver $net]
-    if {$pin eq "NULL"} continue
-    set inst [$pin getInst]
-    if {$inst in $flops} { return 1 }
-    if {[clocked $inst] || [[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
-    }
-  }
-  return 0
-}
-
-# Move the reset term of the gate that drives win_ready from the copy of the
-# core reset synchronizer's last stage onto the first stage's output, so that
-# a combinational gate reads the first stage and the pin gate's reset skips
-# the last stage.
-proc reset_term_to_first_stage {} {
-  set port [$::block findBTerm core_rst_n]
-  if {$port eq "NULL"} { fail "no port core_rst_n" }
-  set firsts [d_loads [$port getNet]]
-  if {[llength $firsts] != 1} { fail "core_rst_n reaches the D pin of [llength $firsts] flops" }
-  set first [lindex $firsts 0]
-  set first_net NULL
-  foreach iterm [$first getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set first_net [$iterm getNet] }
-  }
-  if {$first_net eq "NULL"} { fail "the first stage [$first getName] drives no net" }
-  set stages [d_loads $first_net]
-  if {![llength $stages]} { fail "the first stage [$first getName] feeds no flop" }
-
-  set port [$::block findBTerm win_ready]
-  if {$port eq "NULL"} { fail "no port win_ready" }
-  set pin [net_driver [$port getNet]]
-  while {$pin ne "NULL" && [wire_cell [$pin getInst]]} {
-    set input NULL
-    foreach iterm [[$pin getInst] getITerms] {
-      if {[$iterm isInputSignal]} { set input $iterm }
-    }
-    set pin [net_driver [$input getNet]]
-  }
-  if {$pin eq "NULL"} { fail "win_ready has no driving gate" }
-  set gate [$pin getInst]
-  set term NULL
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reads_flop [$iterm getNet] $stages]} {
-      set term $iterm
-      break
-    }
-  }
-  if {$term eq "NULL"} { fail "no input of [$gate getName] reads a flop that the first stage feeds" }
-  set old [$term getNet]
-  $term disconnect
-  $term connect $first_net
-  puts "damage: [$gate getName]/[[$term getMTerm] getName] ahead of win_ready moved from [$old getName] onto [$first_net getName], the output of [$first getName]"
-}
-
 switch $damage {
   slvt { swap_to_slvt }
   macros { add_banks }
@@ -313,7 +194,6 @@ switch $damage {
   scan { open_scan_pin SI }
   scan_enable { open_scan_pin SE }
   gate_test_enable { invert_gate_test_enable }
-  reset_first_stage { reset_term_to_first_stage }
   default { fail "unknown damage $damage" }
 }
 write_db $::env(OUTPUT)
