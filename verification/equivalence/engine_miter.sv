@@ -21,8 +21,6 @@ module engine_miter (
   input  logic             record_stall,
 `ifdef DEPTH_LIMITS
   input  logic [15:0][15:0] limits,
-  input  logic             walk,
-  input  logic [3:0]       walk_index,
   input  logic [15:0]      largest_limit,
 `endif
   input  logic [3:0][63:0] bank_rd
@@ -157,13 +155,12 @@ module engine_miter (
 
 `ifdef DEPTH_LIMITS
   // Each copy reads the limit at its own index from the same sixteen
-  // registers, as the slice's read port does, and engine 0's port is lent to
-  // the walk for the largest limit after a write or a reset. The index is
-  // not compared: a reset of one cycle during an issue leaves select_q set,
-  // so the copy whose clock runs while idle reloads entry_q and drives
-  // another index while no entry is valid.
-  assign gold_depth_limit = limits[walk ? walk_index : gold_depth_index];
-  assign gate_depth_limit = limits[walk ? walk_index : gate_depth_index];
+  // registers, as the slice's read ports do. The index is not compared: a
+  // reset of one cycle during an issue leaves select_q set, so the copy
+  // whose clock runs while idle reloads entry_q and drives another index
+  // while no entry is valid.
+  assign gold_depth_limit = limits[gold_depth_index];
+  assign gate_depth_limit = limits[gate_depth_index];
 
 `endif
   // The environment is what dpi_window_store guarantees: it grants its read
