@@ -34,9 +34,9 @@ if [ -f "$rtl/dpi_depth_limits.sv" ]; then
   revision="final revision"
 fi
 # The 1.0 GHz speed grade's dispatcher and metadata merge gate their pin
-# outputs with port_rst_n, a copy of the core reset's last stage, so the
-# proofs of survivor 4 run from their *_1g.sby files, which drive it from one
-# free input of the miter.
+# outputs with port_rst_n, from a test bypass gate of their own on the core
+# reset's last stage, so the proofs of survivor 4 run from their *_1g.sby
+# files, which drive it from one free input of the miter.
 credits_variant=
 if grep -Eq '^\s*input\s+logic\s+port_rst_n\b' "$rtl/dpi_dispatch.sv"; then
   credits_variant=_1g
