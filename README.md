@@ -210,7 +210,8 @@ passed, 4 h 23 min). Its figures equal those of the earlier run
 - `eco/1g/bench.patch` sets the 18-cycle minimum core reset and the core
   periods of the runs; sign-off's bench check passed on both speed-grade
   levels (4.036 cycles a window, 77 cycles of latency). CI runs the lock,
-  design and bench checks of both speed-grade configurations.
+  design and bench checks of both speed-grade configurations, and the
+  early check on both levels' synthesized netlists.
 - `eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid`
   with copies of the core reset synchronizer's last stage, loaded from its
   first stage (review S4). Mutants on the speed grade's RTL: top 30 of 30
@@ -298,8 +299,15 @@ It runs the lock, design and bench checks of both levels and of both
 speed-grade configurations, mutants and
 coverage, the slice flow through global placement with its floorplan check
 (and that check's failure on a flipped bank), and `signoff run --early` on
-the placed slice and on the synthesized top. It prints a closing line of
-passed and failed steps.
+all six levels. The early check reads the placed slice's database and the
+synthesized netlists of the other five levels (`lobelia_dpi`,
+`dpi_slice_final`, `lobelia_dpi_final`, `dpi_slice_1g` and
+`lobelia_dpi_1g`), each with its own sign-off configuration, and a
+`SIGNOFF FAIL` or `SIGNOFF ERROR` fails its step. The five syntheses and
+their early checks run in the background beside the other steps, on the
+cores that `THREADS` (8 by default) leaves free, and are reported as steps
+of their own at the end, with their logs in `build/ci`. The script
+prints a closing line of passed and failed steps.
 
 The flow runs by level and stage, and each stage reruns only when the content
 of its inputs changes:
