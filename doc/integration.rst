@@ -154,6 +154,13 @@ mean arrival over the slices' flops too. The flat timing of both levels in
 the same run gives +50.6 ps of setup at SS and +2.1 ps of hold at FF, in both
 modes.
 
+The kit characterizes the SRAM macros at its typical corner only (0.7 V,
+25 C), and that view is used at every corner with a 10% derate on the
+macros' delays and checks in the slice's constraints. Wherever a path
+starts or ends at a transition bank or the window buffer, the slice's setup
+and hold and the flat timing on this page are therefore estimates, and you
+need slow and fast views of the real memories to confirm them.
+
 Resets
 ------
 

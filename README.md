@@ -112,6 +112,15 @@ reproduced every figure of `release_1_0e` for both revisions.
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% | slice and top 100% and 100% |
 
+The kit characterizes `fakeram_256x64` and `fakeregfile_64x64` at its
+typical corner only (0.7 V, 25 C), and the flow uses that one view at SS,
+TT and FF, with a 10% derate on the macros' delays and on their setup and
+hold checks in the slice's constraints. The slice's setup and hold, the
+worst byte loop path and the flat timing in the table cover paths into and
+out of the banks and the window buffer, so they are estimates on the
+typical view, and slow and fast views of the real memories are needed to
+confirm them.
+
 DRC is judged on the windows that sign-off draws (337 of 1,682 at a top, 36
 of 156 in a slice). After the release run, sign-off's drc check drew four
 more samples of each top and six more of each slice with `--seed` on the
