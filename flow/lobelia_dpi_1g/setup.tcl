@@ -16,10 +16,3 @@ set sdc_func {constraints/speed_1g.sdc constraints/lobelia_dpi.func.sdc}
 # fan-out and one for each core output group, stay apart.
 set keep_modules {dpi_reset_gate}
 
-# The core reset synchronizer stands in the spine 50 um east of the middle
-# between the west pins of win_ready and meta_valid and the east pin of
-# match_valid, because match_valid has 60 ps less inside the block (360
-# against 420 and 470 ps), about 100 um of buffered wire.
-set reset_sync_flops [list {u_core_reset.sync.stage\[0\]_reg} core_sampled_n_reg]
-set reset_sync_ports {win_ready meta_valid match_valid}
-set reset_sync_east_um 50
