@@ -284,6 +284,17 @@ estimate.
      - 0
      - none judged
      - 52.34% flat (speed grade), 263,389 cells
+   * - ``reset_repairs``
+     - a49184f to 6dc6e0c
+     - RTL benches of the three tops before and after the register crossing
+       and depth repairs; the speed grade's top placed three ways on the
+       base slice's abstract to judge its reset synchronizer
+     - placed speed-grade top +9.4 (timing-driven), +0.1 and +2.5 (held)
+     - 0
+     - not timed
+     - 0 (placement estimate)
+     - not routed
+     - 75.6% top placement density
 
 Sizing
 ------
