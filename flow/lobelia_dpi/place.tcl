@@ -27,41 +27,8 @@ if {$step eq "global"} {
     place_top_pins
   }
 
-  # Hold the core reset synchronizer in the spine, between the west and
-  # east pins of the outputs that it gates, where a level's setup asks for
-  # it, while the rest is placed around it. Detailed placement then
-  # legalizes it.
-  if {[info exists reset_sync_flops]} {
-    set block [ord::get_db_block]
-    set xs {}
-    foreach name $reset_sync_ports {
-      set port [$block findBTerm $name]
-      if {$port eq "NULL"} { error "place: no port $name" }
-      set box [[lindex [$port getBPins] 0] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 \
-      + [$block micronsToDbu $reset_sync_east_um]}]
-    set die [$block getDieArea]
-    set y [expr {([$die yMin] + [$die yMax]) / 2}]
-    puts [format "place: core reset synchronizer held at %.1f %.1f um" \
-      [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
-    set held {}
-    foreach name $reset_sync_flops {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { error "place: no instance $name" }
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      incr x [[$inst getMaster] getWidth]
-    }
-  }
-
   # place for timing and routability
   global_placement -timing_driven -routability_driven -density $place_density
-  if {[info exists reset_sync_flops]} {
-    foreach inst $held { $inst setPlacementStatus PLACED }
-  }
 
   # stitch the chains by location
   stitch_top_chains
