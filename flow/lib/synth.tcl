@@ -43,20 +43,6 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
-# Registers that a level names in keep_registers are kept apart. Synthesis
-# merges equal registers, which would fold parallel copies of a
-# synchronizer's last stage back into one flop. Each pattern must match.
-if {[info exists keep_registers]} {
-  flatten
-  foreach pattern $keep_registers {
-    select -set kept w:$pattern %ci1 t:\$dff %i
-    select -assert-min 1 @kept
-    setattr -set keep 1 @kept
-    puts "synth: keeping the registers of $pattern:"
-    select -list @kept
-  }
-}
-
 # Modules that a level names in keep_modules are synthesized on their own
 # and flattened only after mapping. Synthesis would otherwise merge equal
 # gates of parallel instances, such as the test bypass gates of a reset
