@@ -20,7 +20,7 @@
      "rtl/dpi_reporter.sv",
 --- /dev/null
 +++ b/rtl/dpi_depth_limits.sv
-@@ -0,0 +1,73 @@
+@@ -0,0 +1,74 @@
 +// Depth limit registers
 +
 +module dpi_depth_limits
@@ -86,7 +86,8 @@
 +
 +  always_ff @(posedge clk) begin
 +    for (int group = 0; group < 4; group++) begin
-+      group_largest_q[group] <= largest_of_four(limit[4 * group +: 4]);
++      group_largest_q[group] <= largest_of_four({limit[4 * group + 3], limit[4 * group + 2],
++                                                 limit[4 * group + 1], limit[4 * group]});
 +    end
 +    largest_q <= largest_of_four(group_largest_q);
 +  end
