@@ -83,10 +83,97 @@ set block [ord::get_db_block]
 set old_masters {}
 foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst getMaster] getName] }
 
+# Split the routed wires that break a slew or load limit on the extracted
+# parasitics. repair_design in this session has no estimate of the routed
+# wires (EST-0027) and judges them by wire load alone, so in run
+# repairs_signoff it left a 127 um wire into scan_out[2]'s port buffer at
+# 0.34 ns of slew, and two inverters that drive data pins of two slices at
+# 0.339 and 0.323 ns, against 0.32. A buffer goes midway between the
+# driver and the loads that it takes: the load pin that is over its limit,
+# or every load of a driver pin that is over it, so that each half of the
+# wire has a driver of its own. Placement then legalizes the buffers.
+proc electrical_violators {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      error "eco: cannot read the violation line '$line'"
+    }
+    dict set pins $name 1
+  }
+  return [dict keys $pins]
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+  return [list $x $y]
+}
+# A point inside a slice moves to the nearest point 1 um outside its edge.
+proc outside_macros {block x y} {
+  set units [double [$block getDbUnitsPerMicron]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [list [expr {[$box xMin] / $units - 1}] [expr {[$box yMin] / $units - 1}] \
+      [expr {[$box xMax] / $units + 1}] [expr {[$box yMax] / $units + 1}]] x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+  }
+  return [list $x $y]
+}
+proc split_violating_wires {block names} {
+  set count 0
+  set units [$block getDbUnitsPerMicron]
+  foreach name $names {
+    if {![regexp {^(.+)/([^/]+)$} $name - inst_name mterm_name]} {
+      error "eco: $name over its limit is a port, which the round does not repair"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name for $name" }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm eq "NULL"} { error "eco: no pin $name" }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "eco: net [$net getName] of $name has no driver" }
+    set load_iterms [list $iterm]
+    if {[$iterm isOutputSignal]} {
+      set load_iterms {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { lappend load_iterms $load }
+      }
+    }
+    set loads {}
+    set sx 0
+    set sy 0
+    foreach load $load_iterms {
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      lassign [iterm_xy $load] lx ly
+      incr sx $lx
+      incr sy $ly
+    }
+    if {![llength $loads]} { error "eco: net [$net getName] of $name has no load" }
+    lassign [iterm_xy $driver] dx dy
+    set x [expr {($dx + double($sx) / [llength $loads]) / 2 / $units}]
+    set y [expr {($dy + double($sy) / [llength $loads]) / 2 / $units}]
+    lassign [outside_macros $block $x $y] x y
+    set cell [kit_cell BUFx6f LVT]
+    set buffer eco_slew_${::mode}_$::env(ECO_ROUND)_$count
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: %s, %s over its limit, %s %s at (%.1f, %.1f) um takes %d loads" \
+      $::mode $name $cell $buffer $x $y [llength $loads]]
+    incr count
+  }
+  return $count
+}
+
 # repair slew and hold in the free space
 # The margin is small, since the wires are extracted.
 remove_fillers
 global_route -start_incremental
+split_violating_wires $block [electrical_violators $electrical]
 repair_design
 hold_round
 repair_timing -hold -hold_margin 5
@@ -223,13 +310,11 @@ write_stage $build_dir/$stage.odb
 annotate_routed_parasitics $build_dir/$stage.spef {ss ff}
 set slack [report_corner_slack {ss ff}]
 set hold_worst [tcl::mathfunc::min [lindex [dict get $slack ss] 2] [lindex [dict get $slack ff] 2]]
-set electrical_left 0
-if {[lift_round]} {
-  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
-  set electrical_left [regexp -all -line {VIOLATED} $electrical]
-  puts "eco: $mode, $electrical_left slew or load violations on the extracted wires, static inputs included"
-  hold_round
-}
+set lifted [lift_round]
+tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+set electrical_left [regexp -all -line {VIOLATED} $electrical]
+puts "eco: $mode, $electrical_left slew or load violations on the extracted wires[expr {$lifted ? ", static inputs included" : ""}]"
+if {$lifted} hold_round
 if {$left > 0} {
   set handle [open $again w]
   puts $handle "$left violations"
