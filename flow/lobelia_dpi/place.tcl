@@ -27,8 +27,46 @@ if {$step eq "global"} {
     place_top_pins
   }
 
+  # Hold the output gate of each port that a level names, and the port's
+  # buffer, beside the port's pin while the rest is placed, so that the
+  # long wires into the gate come from its inputs and are buffered there,
+  # and not from the gate and its buffer to the pin. Detailed placement then
+  # legalizes them.
+  set held {}
+  if {[info exists port_gates_at_pins]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach name $port_gates_at_pins {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} { error "place: no port $name" }
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set buffer [[$port getNet] getFirstOutput]
+      if {$buffer eq "NULL"} { error "place: port $name has no driver" }
+      set buffer [$buffer getInst]
+      set input [$buffer findITerm A]
+      if {$input eq "NULL"} { error "place: driver [$buffer getName] of $name is no port buffer" }
+      set gate [[$input getNet] getFirstOutput]
+      if {$gate eq "NULL"} { error "place: port buffer [$buffer getName] of $name has no driver" }
+      set gate [$gate getInst]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      puts [format "place: %s's gate %s and buffer %s held at its pin, %.1f %.1f um" $name \
+        [$gate getName] [$buffer getName] [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+      foreach inst [list $buffer $gate] {
+        set master [$inst getMaster]
+        set cx [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set cy [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set x [expr {$cx < $x ? $cx - [$master getWidth] : $cx + [$master getWidth]}]
+      }
+    }
+  }
+
   # place for timing and routability
   global_placement -timing_driven -routability_driven -density $place_density
+  foreach inst $held { $inst setPlacementStatus PLACED }
 
   # stitch the chains by location
   stitch_top_chains

@@ -16,3 +16,8 @@ set sdc_func {constraints/speed_1g.sdc constraints/lobelia_dpi.func.sdc}
 # fan-out and one for each core output group, stay apart.
 set keep_modules {dpi_reset_gate}
 
+# match_valid has the shortest budget of the gated outputs (360 ps from the
+# clock, against 420 and 470 on the west side), and its reset term comes
+# from the core reset synchronizer near the middle of the spine. Its gate
+# and port buffer are held at its pin in global placement.
+set port_gates_at_pins {match_valid}
