@@ -168,8 +168,8 @@ Each reset is active low, asserted asynchronously at its pin and released
 through a synchronizer inside the block. Hold ``core_rst_n`` low for at
 least 16 ``core_clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk``
 cycles, with the clocks running. The two resets may be asserted together or
-in either order. The ports fall quiet by the fourth rising edge of
-``core_clk``, or the third of ``cfg_clk``, after the reset pin falls.
+in either order. The edge after which the ports are quiet is given in the
+*Design specification of lobelia-dpi*, Resets and the register crossing.
 
 Tables, the class map and (in the final revision) the depth registers keep
 their contents through either reset, so you need not load them again after

@@ -123,23 +123,26 @@ and acknowledged. No read has a side effect, so you can repeat any access.
 ======== ================ ==== ============================================================
 Address  Name             Type Fields
 ======== ================ ==== ============================================================
-0x0000   ``CTRL``         RW   [0] ``enable``: scanning on. Reset 0.
+0x0000   ``CTRL``         RW   [0] ``enable``: scanning on. Reset 0. Other bits read 0, and
+                               a write ignores them.
 0x0001   ``STATUS``       RW   [0] ``drained`` (RO). [1] ``table_error``, sticky, a write of
-                               1 clears it. [2] ``open`` (RO): the window input accepts
-                               beats. Other bits read 0.
-0x0004   ``FRAME_ERRORS`` RW   Number of aborted windows, saturating at 0xFFFFFFFF. A write
-                               of any value clears it.
+                               1 clears it. [2] ``open`` (RO): ``CTRL.enable`` is 1, or a
+                               window is partly received. Other bits read 0.
+0x0004   ``FRAME_ERRORS`` RW   Number of aborted windows and dropped beats, one for each,
+                               saturating at 0xFFFFFFFF. A write of any value clears it.
 0x0005   ``WINDOWS``      RW   Number of metadata words sent, saturating. A write clears it.
 0x0006   ``RECORDS``      RW   Number of match records sent, saturating. A write clears it.
 0x0010   ``TABLE_LO``     RW   Table staging word, bits [31:0]. Not reset.
 0x0011   ``TABLE_HI``     RW   Table staging word, bits [63:32]. Not reset.
 0x0012   ``TABLE_WRITE``  WO   [9:8] bank, [7:0] word address. Writes the staging word into
                                that word of that bank in every engine of every slice.
+                               Other bits are ignored.
 0x0013   ``CLASS_WRITE``  WO   [7:0] byte value, [12:8] class. Writes one class-map entry
-                               in every slice.
+                               in every slice. Other bits are ignored.
 0x0020   ``DEPTH0`` to    RW   Reserved for the final revision's depth limits, one 16-bit
 to       ``DEPTH15``           limit each in bits [15:0]. In the base revision a write is
-0x002F                         ignored and a read returns 0.
+0x002F                         ignored and a read returns 0. In the final revision bits
+                               [31:16] read 0, and a write ignores them.
 ======== ================ ==== ============================================================
 
 The counters and ``STATUS`` are reset by the core reset. ``TABLE_LO`` and
@@ -165,9 +168,9 @@ resource.
 =============================================== =================================================================
 Requests                                        Outcome
 =============================================== =================================================================
-``TABLE_WRITE``, ``CLASS_WRITE`` or a depth     The write is not performed, ``STATUS.table_error`` is set, and the
-write while ``CTRL.enable`` is 1 or             access is acknowledged as usual. Scanning is not disturbed.
-``STATUS.drained`` is 0
+``TABLE_WRITE``, ``CLASS_WRITE`` or, in the     The write is not performed, ``STATUS.table_error`` is set, and the
+final revision, a depth write while             access is acknowledged as usual. Scanning is not disturbed.
+``CTRL.enable`` is 1 or ``STATUS.drained`` is 0
 A table, class-map or depth write while         Performed. ``reg_ack`` rises only after the write has reached every
 drained                                         slice, so an acknowledged write is never lost to a later reset.
 ``CTRL.enable`` cleared while a window is       The window is completed first. ``win_ready`` stays high for its
@@ -186,7 +189,10 @@ Full record queue in a slice                    The engines of that slice stall.
 ``meta_ready`` or ``match_ready`` held low      The block stops taking windows once the slots are used up
                                                 (``win_ready`` falls). Nothing is lost, and transfers continue in
                                                 order when ready rises again.
-No slot credit in any slice                     ``win_ready`` falls before beat 0 of the next window.
+No slot credit in any slice                     ``win_ready`` falls before beat 0 of the next window. A beat with
+                                                ``win_first`` where beat 1, 2 or 3 was due is still taken, and
+                                                ``win_ready`` then stays low until a column and a slot credit are
+                                                free for the new window.
 Register access against a core reset            The core side performs the access once it leaves reset, again if it
                                                 had already performed it. Read data and ``reg_ack`` never change
                                                 while ``reg_ack`` is high.

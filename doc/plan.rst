@@ -258,9 +258,11 @@ Reset           What it clears
 While a domain is in reset, no port behind it takes or offers a transfer:
 ``win_ready``, ``meta_valid`` and ``match_valid`` stay low during a core reset,
 and ``reg_ack`` stays low during a config reset. Because each reset is
-synchronized, the ports fall quiet by the fourth rising edge of ``core_clk``,
-or the third of ``cfg_clk``, after the reset port falls, and stay quiet until
-the reset has been released and synchronized.
+synchronized, the ports fall quiet a fixed number of edges after the reset
+port falls. From the fourth rising edge of ``core_clk`` after ``core_rst_n``
+falls, no transfer takes place, and ``reg_ack`` is low after the third rising
+edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The ports stay quiet until the
+reset has been released and synchronized.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
