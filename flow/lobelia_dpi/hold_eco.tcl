@@ -110,7 +110,7 @@ proc iterm_xy {iterm} {
 }
 # A point inside a slice moves to the nearest point 1 um outside its edge.
 proc outside_macros {block x y} {
-  set units [double [$block getDbUnitsPerMicron]]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]

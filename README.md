@@ -349,10 +349,8 @@ revision, and `make checks-final` on the final revision's sources, databases
 and sign-off reports, writing into `build/checks_final`.
 `make check-selftest-final`, `make flat-timing-final` and
 `make flat-timing-fails-final` are the final revision's self-test and flat
-timing. The speed grade's are `make checks-1g` (with
-`make check-reset-copies-1g`), `make check-selftest-1g`,
-`make check-reset-copies-selftest-1g`, `make flat-timing-1g` and
-`make flat-timing-fails-1g`, and `make handoff-1g` writes its views. Like the base checks, they start no flow stage, and a missing input
+timing. The speed grade's are `make checks-1g`, `make check-selftest-1g`,
+`make flat-timing-1g` and `make flat-timing-fails-1g`, and `make handoff-1g` writes its views. Like the base checks, they start no flow stage, and a missing input
 fails them. `make mutant-proofs`, `make mutant-proofs-final` and `make mutant-proofs-1g` run the
 equivalence proofs of the mutant survivors on each revision's RTL, in about
 half an hour each, and fail unless every proof is proved.
