@@ -9,6 +9,21 @@ set step $::env(PLACE_STEP)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# The output gate of a port and the port's buffer: the buffer drives the
+# port, and the gate drives the buffer.
+proc port_gate {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { error "place: no port $name" }
+  set buffer [[$port getNet] getFirstOutput]
+  if {$buffer eq "NULL"} { error "place: port $name has no driver" }
+  set buffer [$buffer getInst]
+  set input [$buffer findITerm A]
+  if {$input eq "NULL"} { error "place: driver [$buffer getName] of $name is no port buffer" }
+  set gate [[$input getNet] getFirstOutput]
+  if {$gate eq "NULL"} { error "place: port buffer [$buffer getName] of $name has no driver" }
+  return [list $port $buffer [$gate getInst]]
+}
+
 if {$step eq "global"} {
   open_top_stage $build_dir/2_floorplan.odb ss
   set_dont_use_cells
@@ -37,17 +52,8 @@ if {$step eq "global"} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     foreach name $port_gates_at_pins {
-      set port [$block findBTerm $name]
-      if {$port eq "NULL"} { error "place: no port $name" }
+      lassign [port_gate $block $name] port buffer gate
       set box [[lindex [$port getBPins] 0] getBBox]
-      set buffer [[$port getNet] getFirstOutput]
-      if {$buffer eq "NULL"} { error "place: port $name has no driver" }
-      set buffer [$buffer getInst]
-      set input [$buffer findITerm A]
-      if {$input eq "NULL"} { error "place: driver [$buffer getName] of $name is no port buffer" }
-      set gate [[$input getNet] getFirstOutput]
-      if {$gate eq "NULL"} { error "place: port buffer [$buffer getName] of $name has no driver" }
-      set gate [$gate getInst]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       puts [format "place: %s's gate %s and buffer %s held at its pin, %.1f %.1f um" $name \
@@ -86,6 +92,43 @@ open_top_stage $build_dir/3_1_place_global.odb ss
 set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
+
+# Repeaters on the long wires into a gate held at its pin: the wire from
+# each input's driver is cut every $port_gate_repeater_um or less, on the
+# straight line from the driver's pin to the gate's. Left to the setup
+# repair, the core reset's 290 um wire into match_valid's gate got one
+# BUFx16f at its start and cost 175 ps at the gate's input on estimated
+# wires, against a budget of 360 ps for the whole path.
+if {[info exists port_gates_at_pins]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach name $port_gates_at_pins {
+    set gate [lindex [port_gate $block $name] 2]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] - dx dy
+      lassign [$iterm getAvgXY] - gx gy
+      set length [expr {double(abs($gx - $dx) + abs($gy - $dy)) / $units}]
+      set count [expr {int(ceil($length / $port_gate_repeater_um)) - 1}]
+      set load [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+      set sta_net [get_nets [$net getName]]
+      # from the gate back to the driver, each repeater driving the last
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set x [expr {($dx + ($gx - $dx) * $index / ($count + 1.0)) / $units}]
+        set y [expr {($dy + ($gy - $dy) * $index / ($count + 1.0)) / $units}]
+        set repeater ${name}_repeater_[[$iterm getMTerm] getName]_$index
+        insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net $sta_net -load_pins $load \
+          -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
+        set load [get_pins $repeater/A]
+      }
+      puts [format "place: %s, %.1f um from %s to %s/%s, %d repeaters" $name $length \
+        [[$driver getInst] getName] [$gate getName] [[$iterm getMTerm] getName] $count]
+    }
+  }
+}
 
 # repair slew, capacitance and fan-out, then legalize
 repair_design

@@ -19,5 +19,9 @@ set keep_modules {dpi_reset_gate}
 # match_valid has the shortest budget of the gated outputs (360 ps from the
 # clock, against 420 and 470 on the west side), and its reset term comes
 # from the core reset synchronizer near the middle of the spine. Its gate
-# and port buffer are held at its pin in global placement.
+# and port buffer are held at its pin in global placement, and the long
+# wires into the gate get a repeater at least every 80 um, near the best
+# spacing for a BUFx6f on the kit's estimated wires (about 0.5 r c L^2 of
+# 15 ps a segment against some 20 ps a buffer).
 set port_gates_at_pins {match_valid}
+set port_gate_repeater_um 80
