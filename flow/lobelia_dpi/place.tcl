@@ -93,39 +93,58 @@ set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# Repeaters on the long wires into a gate held at its pin: the wire from
-# each input's driver is cut every $port_gate_repeater_um or less, on the
-# straight line from the driver's pin to the gate's. Left to the setup
-# repair, the core reset's 290 um wire into match_valid's gate got one
-# BUFx16f at its start and cost 175 ps at the gate's input on estimated
-# wires, against a budget of 360 ps for the whole path.
+# Repeaters on the long wires into a gate held at its pin. Each input is
+# followed back through the chain of buffers that global placement put on
+# it, to the gate or register that drives it, and every wire of that chain
+# longer than $port_gate_repeater_um is cut into equal parts no longer than
+# that, on the straight line between its ends. Left to the setup repair, the
+# core reset's 290 um path into match_valid's gate kept a 170 um wire from
+# one BUFx16f and cost 175 ps at the gate's input on estimated wires,
+# against a budget of 360 ps for the whole path.
+proc input_chain {iterm} {
+  set wires {}
+  set load $iterm
+  while {true} {
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    lappend wires [list $net $driver $load]
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$net getITermCount] != 2 || [$net getBTermCount]} break
+    set load [$inst findITerm A]
+  }
+  return $wires
+}
 if {[info exists port_gates_at_pins]} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   foreach name $port_gates_at_pins {
     set gate [lindex [port_gate $block $name] 2]
     foreach iterm [$gate getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      lassign [$driver getAvgXY] - dx dy
-      lassign [$iterm getAvgXY] - gx gy
-      set length [expr {double(abs($gx - $dx) + abs($gy - $dy)) / $units}]
-      set count [expr {int(ceil($length / $port_gate_repeater_um)) - 1}]
-      set load [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
-      set sta_net [get_nets [$net getName]]
-      # from the gate back to the driver, each repeater driving the last
-      for {set index $count} {$index >= 1} {incr index -1} {
-        set x [expr {($dx + ($gx - $dx) * $index / ($count + 1.0)) / $units}]
-        set y [expr {($dy + ($gy - $dy) * $index / ($count + 1.0)) / $units}]
-        set repeater ${name}_repeater_[[$iterm getMTerm] getName]_$index
-        insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net $sta_net -load_pins $load \
-          -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
-        set load [get_pins $repeater/A]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      set wire_index 0
+      foreach wire [input_chain $iterm] {
+        lassign $wire net driver load
+        lassign [$driver getAvgXY] - dx dy
+        lassign [$load getAvgXY] - lx ly
+        set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $units}]
+        set count [expr {max(int(ceil($length / $port_gate_repeater_um)) - 1, 0)}]
+        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set sta_net [get_nets [$net getName]]
+        # from the load back to the driver, each repeater driving the last
+        for {set index $count} {$index >= 1} {incr index -1} {
+          set x [expr {($dx + ($lx - $dx) * $index / ($count + 1.0)) / $units}]
+          set y [expr {($dy + ($ly - $dy) * $index / ($count + 1.0)) / $units}]
+          set repeater ${name}_repeater_${pin}_${wire_index}_$index
+          insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net $sta_net -load_pins $load_pin \
+            -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
+          set load_pin [get_pins $repeater/A]
+        }
+        puts [format "place: %s, %.1f um from %s to %s, %d repeaters" $name $length \
+          [[$driver getInst] getName] [[$load getInst] getName]/[[$load getMTerm] getName] $count]
+        incr wire_index
       }
-      puts [format "place: %s, %.1f um from %s to %s/%s, %d repeaters" $name $length \
-        [[$driver getInst] getName] [$gate getName] [[$iterm getMTerm] getName] $count]
     }
   }
 }
