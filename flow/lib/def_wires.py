@@ -175,9 +175,12 @@ def main():
     used_vias = set()
     lines = []
     for name in names:
-        if name not in nets:
+        # The list gives the database's names, with the bus brackets
+        # escaped as in the DEF; the sections are keyed without escapes.
+        key = def_name(name)
+        if key not in nets:
             raise SystemExit(f'def_wires: net {name} is not in {def_path}')
-        lines += parse_net(name, ' '.join(nets[name]), used_vias)
+        lines += parse_net(name, ' '.join(nets[key]), used_vias)
     via_lines = []
     for via in sorted(used_vias):
         if via in vias:
