@@ -130,7 +130,8 @@ if {[info exists port_gates_at_pins]} {
         lassign [$load getAvgXY] - lx ly
         set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $units}]
         set count [expr {max(int(ceil($length / $port_gate_repeater_um)) - 1, 0)}]
-        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        set load_pin [get_pins $load_name]
         set sta_net [get_nets [$net getName]]
         # from the load back to the driver, each repeater driving the last
         for {set index $count} {$index >= 1} {incr index -1} {
@@ -139,10 +140,14 @@ if {[info exists port_gates_at_pins]} {
           set repeater ${name}_repeater_${pin}_${wire_index}_$index
           insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net $sta_net -load_pins $load_pin \
             -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
-          set load_pin [get_pins $repeater/A]
+
+          # take the inserted buffer as the next load, by the name that it got
+          set inserted [[[[$load getNet] getFirstOutput] getInst] getName]
+          set load_pin [get_pins $inserted/A]
+          set load [[$block findInst $inserted] findITerm A]
         }
         puts [format "place: %s, %.1f um from %s to %s, %d repeaters" $name $length \
-          [[$driver getInst] getName] [[$load getInst] getName]/[[$load getMTerm] getName] $count]
+          [[$driver getInst] getName] $load_name $count]
         incr wire_index
       }
     }
