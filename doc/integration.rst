@@ -10,9 +10,12 @@ comes from. Ports and registers are given in *Interface of lobelia-dpi*, and
 function and timing behind them in *Design specification of lobelia-dpi*.
 
 Every measured figure on this page names the run that measured it, and the
-runs are described in *Run records*. Both revisions are signed off at both
-levels in release 1.0, and the points still open are listed under
-`Open points`_.
+runs are described in *Run records*. Release 1.0 signed off both
+revisions at both levels. The design has been repaired since (register
+access after a core reset, and the final revision's first window after a
+core reset), and which level of the repaired design is signed off, in which
+run, is given under Status in *lobelia-dpi*, the project's overview. The
+points still open are listed under `Open points`_.
 
 Revisions
 ---------
@@ -309,3 +312,8 @@ not reach it. These points are open:
 * In the final revision the worst hold at the block's level is +5.0 ps, at
   SS in scan shift, on the register port's acknowledge synchronizer
   between the ``core_clk`` and ``cfg_clk`` trees.
+* The views above are those of release 1.0, built before the repairs of
+  register access after a core reset and of the final revision's first
+  window after a core reset. Views of the repaired design have not been
+  written yet (``make handoff`` and ``make handoff-final`` on a build of the
+  repaired design).

@@ -295,6 +295,19 @@ estimate.
      - 0 (placement estimate)
      - not routed
      - 75.6% top placement density
+   * - ``repairs_signoff``
+     - eda99eb to 6dc6e0c
+     - ``make signoff RECORD=1``: all six levels rebuilt for the repairs;
+       every slice and the base top signed off, the final top failed on
+       three slew violators, the speed grade's top stopped at global route
+       (router error GRT-0229)
+     - slices +150.5, +120.3, +16.7; tops +59.6, +78.1, -46.6 (speed
+       grade at global route)
+     - 0
+     - slices +6.3, +6.0, +7.5; tops +6.7, +6.0
+     - 0
+     - none judged
+     - 50.30% flat (base), 239,441 cells
 
 Sizing
 ------
