@@ -308,6 +308,18 @@ estimate.
      - 0
      - none judged
      - 50.30% flat (base), 239,441 cells
+   * - ``repairs_signoff_b``
+     - 3758862
+     - partial, from ``repairs_signoff``'s build: the final top through its
+       hold rounds and final stage (sign-off unfinished); the speed grade's
+       top placed four ways and globally routed once; logs lost with the
+       machine
+     - final top +78.5; speed grade's top -17.4 at global route
+     - speed grade's top -17.4
+     - final top +6.0
+     - 0
+     - none judged
+     - speed grade's top 27,745 cells
 
 Sizing
 ------
