@@ -312,7 +312,7 @@ estimate.
      - 3758862
      - partial, from ``repairs_signoff``'s build: the final top through its
        hold rounds and final stage (sign-off unfinished); the speed grade's
-       top placed four ways and globally routed once; logs lost with the
+       top placed three ways and globally routed once; logs lost with the
        machine
      - final top +78.5; speed grade's top -17.4 at global route
      - speed grade's top -17.4

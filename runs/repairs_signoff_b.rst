@@ -49,20 +49,21 @@ The reset term of ``match_valid`` runs from the core reset synchronizer's
 last stage (``core_sampled_n_reg``) through an inverter and its test bypass
 gate (``_38288_``, AO21x2) to the AND gate after ``match_valid``'s register
 (``_37921_``, AND2x4) and the port buffer (``output316``), against a
-budget of 360 ps from the clock. Each placement below was made on the same
-synthesized netlist and clock tree settings; the slack is that of
+budget of 360 ps from the clock. The placements of commits 0667167,
+b7fe40b and 3c3467c were made in this run's line of work, the first two
+from earlier clones of the same build; the slack is that of
 ``match_valid`` on placement's estimated wires at SS, and at global route
 where one was made.
 
-========== ================================================= =========== ============
-Commit     Placement of the path                              Placement   Global route
-========== ================================================= =========== ============
-6dc6e0c    free (run ``repairs_signoff``)                     +9.4 ps     -46.6 ps
-eda99eb    synchronizer held 50 um east of the middle         +0.1 ps     not run
-0667167    gate and port buffer held at the pin               -40.8 ps    not run
-b7fe40b    and a repeater at least every 80 um into the gate  -5.2 ps     not run
-3c3467c    and every wire of the buffer chain cut             -6.9 ps     -17.4 ps
-========== ================================================= =========== ============
+========== ====================================================== =========== ============
+Commit     Placement of the path                                   Placement   Global route
+========== ====================================================== =========== ============
+6dc6e0c    free (run ``repairs_signoff``)                          +9.4 ps     -46.6 ps
+eda99eb    synchronizer held 50 um east (run ``reset_repairs``)    +0.1 ps     not run
+0667167    gate and port buffer held at the pin                    -40.8 ps    not run
+b7fe40b    and a repeater at least every 80 um into the gate       -5.2 ps     not run
+3c3467c    and every wire of the buffer chain cut                  -6.9 ps     -17.4 ps
+========== ====================================================== =========== ============
 
 At commit 3c3467c (placement reproduced by this run's clone at 3758862,
 which changes no placement script), the clock tree was built and the global
