@@ -1,7 +1,7 @@
 name,figure,value
 dpi_slice,bench_cycles_per_window,4.036
-dpi_slice,bench_steady_end_ns,16719.4
-dpi_slice,bench_steady_start_ns,14961.8
+dpi_slice,bench_steady_end_ns,17183.8
+dpi_slice,bench_steady_start_ns,15426.2
 dpi_slice,cell_area_um2,3482.01
 dpi_slice,core_area_um2,14161.3
 dpi_slice,die_area_um2,14419.6
@@ -9,7 +9,7 @@ dpi_slice,excepted_endpoints,0
 dpi_slice,exceptions,2
 dpi_slice,hold_slack_ns,0.006252
 dpi_slice,period_ns,1.111
-dpi_slice,power_mw,58.3459
+dpi_slice,power_mw,58.3351
 dpi_slice,setup_slack_ns,0.150484
 dpi_slice,synth_cells,25420
 dpi_slice,timed_endpoints,15910
@@ -17,33 +17,33 @@ dpi_slice,wire_length_um,167786
 dpi_slice_1g,bench_cycles_per_window,4.036
 dpi_slice_1g,bench_steady_end_ns,16020
 dpi_slice_1g,bench_steady_start_ns,14438
-dpi_slice_1g,cell_area_um2,3852.23
+dpi_slice_1g,cell_area_um2,4004.15
 dpi_slice_1g,core_area_um2,14161.3
 dpi_slice_1g,die_area_um2,14419.6
 dpi_slice_1g,excepted_endpoints,0
 dpi_slice_1g,exceptions,2
-dpi_slice_1g,hold_slack_ns,0.005695
+dpi_slice_1g,hold_slack_ns,0.00745
 dpi_slice_1g,period_ns,1
-dpi_slice_1g,power_mw,64.9937
-dpi_slice_1g,setup_slack_ns,0.035457
-dpi_slice_1g,synth_cells,27720
-dpi_slice_1g,timed_endpoints,17446
-dpi_slice_1g,wire_length_um,178348
+dpi_slice_1g,power_mw,65.1444
+dpi_slice_1g,setup_slack_ns,0.016689
+dpi_slice_1g,synth_cells,29150
+dpi_slice_1g,timed_endpoints,17682
+dpi_slice_1g,wire_length_um,182114
 dpi_slice_final,bench_cycles_per_window,4.036
-dpi_slice_final,bench_steady_end_ns,17482.7
-dpi_slice_final,bench_steady_start_ns,15725.1
-dpi_slice_final,cell_area_um2,3825.25
+dpi_slice_final,bench_steady_end_ns,17978.2
+dpi_slice_final,bench_steady_start_ns,16220.6
+dpi_slice_final,cell_area_um2,4009.15
 dpi_slice_final,core_area_um2,14161.3
 dpi_slice_final,die_area_um2,14419.6
 dpi_slice_final,excepted_endpoints,0
 dpi_slice_final,exceptions,2
-dpi_slice_final,hold_slack_ns,0.006156
+dpi_slice_final,hold_slack_ns,0.006031
 dpi_slice_final,period_ns,1.111
-dpi_slice_final,power_mw,58.5491
-dpi_slice_final,setup_slack_ns,0.122584
-dpi_slice_final,synth_cells,27720
-dpi_slice_final,timed_endpoints,17446
-dpi_slice_final,wire_length_um,178615
+dpi_slice_final,power_mw,58.7098
+dpi_slice_final,setup_slack_ns,0.120255
+dpi_slice_final,synth_cells,29150
+dpi_slice_final,timed_endpoints,17682
+dpi_slice_final,wire_length_um,182082
 lobelia_dpi,bench_cycles_per_window,4.036
 lobelia_dpi,bench_idle_latency_cycles,77
 lobelia_dpi,bench_steady_end_ns,16719.4
