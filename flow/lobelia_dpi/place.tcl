@@ -24,6 +24,40 @@ proc port_gate {block name} {
   return [list $port $buffer [$gate getInst]]
 }
 
+# The registers that start the paths into a held gate: each input is
+# followed back through buffers and inverters to a register, and through
+# one gate (a test bypass gate, say) to the registers behind its inputs.
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+proc register_behind {iterm} {
+  while {true} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[is_register $inst]} { return [list $inst] }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [list gate $inst] }
+    set iterm [$inst findITerm A]
+  }
+}
+proc registers_into_gate {gate} {
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set behind [register_behind $iterm]
+    if {[lindex $behind 0] eq "gate"} {
+      foreach input [[lindex $behind 1] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set next [register_behind $input]
+        if {[llength $next] == 1} { lappend found [lindex $next 0] }
+      }
+    } elseif {[llength $behind] == 1} {
+      lappend found [lindex $behind 0]
+    }
+  }
+  return [lsort -unique $found]
+}
+
 if {$step eq "global"} {
   open_top_stage $build_dir/2_floorplan.odb ss
   set_dont_use_cells
@@ -31,6 +65,23 @@ if {$step eq "global"} {
 
   # buffer the ports
   buffer_ports
+
+  # Scan flops are kept from the repairs (dont_use_cells), so the
+  # registers that start the paths into each gate held at its pin are
+  # given the fastest scan flop here: SDFHx4 in SLVT gives 41 ps from clock
+  # to QN at SS, against 68 ps for the SDFHx1 in LVT that synthesis maps.
+  if {[info exists port_gates_at_pins]} {
+    set block [ord::get_db_block]
+    foreach name $port_gates_at_pins {
+      foreach inst [registers_into_gate [lindex [port_gate $block $name] 2]] {
+        set old [[$inst getMaster] getName]
+        if {![regexp {^SDFH} $old]} { error "place: [$inst getName] ($old) into $name's gate is no scan flop" }
+        set master [[ord::get_db] findMaster [kit_cell SDFHx4 SLVT]]
+        $inst swapMaster $master
+        puts "place: $name: register [$inst getName] sized from $old to [$master getName]"
+      }
+    }
+  }
 
   # place the cells, then the pins beside the cells they serve
   # The final revision keeps the pins that its floorplan copied from the
@@ -138,7 +189,7 @@ if {[info exists port_gates_at_pins]} {
           set x [expr {($dx + ($lx - $dx) * $index / ($count + 1.0)) / $units}]
           set y [expr {($dy + ($ly - $dy) * $index / ($count + 1.0)) / $units}]
           set repeater ${name}_repeater_${pin}_${wire_index}_$index
-          insert_buffer -buffer_cell [kit_cell BUFx6f LVT] -net $sta_net -load_pins $load_pin \
+          insert_buffer -buffer_cell [kit_cell BUFx6f SLVT] -net $sta_net -load_pins $load_pin \
             -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
 
           # take the inserted buffer as the next load, by the name that it got
@@ -146,11 +197,49 @@ if {[info exists port_gates_at_pins]} {
           set load_pin [get_pins $inserted/A]
           set load [[$block findInst $inserted] findITerm A]
         }
+        # A gate at the start of the chain drives its wire through a buffer
+        # beside it, since a logic gate's weak output (an AO21x2 bypass
+        # gate: 93 ps of slew into 67 um) slows the first repeater too.
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![is_register [$driver getInst]] && $length > $port_gate_buffer_um} {
+          set repeater ${name}_repeater_${pin}_${wire_index}_0
+          insert_buffer -buffer_cell [kit_cell BUFx6f SLVT] -net $sta_net -load_pins $load_pin \
+            -location [list [expr {double($dx) / $units}] [expr {double($dy) / $units}]] \
+            -buffer_name $repeater -net_name ${repeater}_net
+          incr count
+        }
         puts [format "place: %s, %.1f um from %s to %s, %d repeaters" $name $length \
           [[$driver getInst] getName] $load_name $count]
         incr wire_index
       }
     }
+  }
+}
+
+# Keep the repaired chains as they are, in SLVT: the setup repair's buffer
+# removal took out one of their buffers and left a 120 um wire into a
+# repeater (75 ps).
+if {[info exists port_gates_at_pins]} {
+  foreach name $port_gates_at_pins {
+    set gate [lindex [port_gate $block $name] 2]
+    set kept {}
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach wire [input_chain $iterm] {
+        set inst [[lindex $wire 1] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          # in SLVT, since a kept cell gets no threshold swap
+          regsub {_ASAP7_75t_.*$} $master {} base
+          $inst swapMaster [[ord::get_db] findMaster [kit_cell $base SLVT]]
+          lappend kept [$inst getName]
+        }
+      }
+    }
+    # supplies first, since global_connect leaves a kept cell alone
+    global_connect
+    if {[llength $kept]} { set_dont_touch [get_cells $kept] }
+    puts "place: $name, [llength $kept] buffers of the chains into its gate kept from the repairs"
   }
 }
 

@@ -22,6 +22,10 @@ set keep_modules {dpi_reset_gate}
 # and port buffer are held at its pin in global placement, and the long
 # wires into the gate get a repeater at least every 80 um, near the best
 # spacing for a BUFx6f on the kit's estimated wires (about 0.5 r c L^2 of
-# 15 ps a segment against some 20 ps a buffer).
+# 15 ps a segment against some 20 ps a buffer). A logic gate that starts
+# such a wire, the bypass gate, drives it through a buffer beside it when
+# the wire is longer than 20 um, and the registers that start the paths are
+# sized to the fastest scan flop.
 set port_gates_at_pins {match_valid}
 set port_gate_repeater_um 80
+set port_gate_buffer_um 20
