@@ -320,6 +320,28 @@ estimate.
      - 0
      - none judged
      - speed grade's top 27,745 cells
+   * - ``repairs_rebuild``
+     - 2d16100
+     - ``make signoff RECORD=1`` from a clean checkout: every slice and the
+       base top signed off (slices also under ``--release``), every base
+       own check passed; the final top's detailed route killed for memory
+       and taken on by hand to GDS; the speed grade's top stopped by hand
+     - slices +150.5, +120.3, +16.7; tops +59.6, +78.5
+     - 0
+     - slices +6.3, +6.0, +7.5; tops +6.7, +6.0
+     - 0
+     - none judged
+     - 50.30% flat (base), 239,441 cells
+   * - ``speed_1g_c``
+     - 8519ec4
+     - speed grade's top placed with the path into ``match_valid`` sized,
+       global route met; detailed route killed for memory
+     - +1.0 (global route)
+     - 0
+     - +20.0 (global route, FF)
+     - 0
+     - not routed
+     - 76.0% top placement density
 
 Sizing
 ------

@@ -46,21 +46,21 @@ dpi_slice_final,timed_endpoints,17682
 dpi_slice_final,wire_length_um,182082
 lobelia_dpi,bench_cycles_per_window,4.036
 lobelia_dpi,bench_idle_latency_cycles,77
-lobelia_dpi,bench_steady_end_ns,16719.4
-lobelia_dpi,bench_steady_start_ns,14961.8
-lobelia_dpi,cell_area_um2,3428.46
+lobelia_dpi,bench_steady_end_ns,17183.8
+lobelia_dpi,bench_steady_start_ns,15426.2
+lobelia_dpi,cell_area_um2,3438.2
 lobelia_dpi,core_area_um2,157114
 lobelia_dpi,die_area_um2,163592
-lobelia_dpi,excepted_endpoints,580
+lobelia_dpi,excepted_endpoints,582
 lobelia_dpi,exceptions,16
-lobelia_dpi,hold_slack_ns,0.003657
+lobelia_dpi,hold_slack_ns,0.006734
 lobelia_dpi,max_delays_ns,5.111
 lobelia_dpi,period_ns,1.111
-lobelia_dpi,power_mw,476.494
-lobelia_dpi,setup_slack_ns,0.041863
-lobelia_dpi,synth_cells,20008
-lobelia_dpi,timed_endpoints,17320
-lobelia_dpi,wire_length_um,319498
+lobelia_dpi,power_mw,476.355
+lobelia_dpi,setup_slack_ns,0.059565
+lobelia_dpi,synth_cells,19937
+lobelia_dpi,timed_endpoints,17332
+lobelia_dpi,wire_length_um,322956
 lobelia_dpi_1g,bench_cycles_per_window,4.036
 lobelia_dpi_1g,bench_idle_latency_cycles,77
 lobelia_dpi_1g,bench_steady_end_ns,16020
