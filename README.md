@@ -11,7 +11,7 @@ arrival order, arbitrates match records and holds the register port. The
 block is implemented in ASAP7 at 900 MHz, with 72 SRAM macros, and as a
 speed grade at 1.0 GHz in the same outlines and pins.
 
-<img src="runs/release_1_0c_top.png" width="360" alt="routed top level of release 1.0: eight slices around the spine">
+<img src="runs/repairs_rebuild_top_final.png" width="360" alt="routed final top of run repairs_rebuild: eight slices around the spine">
 
 The specification is the [Design specification of lobelia-dpi](doc/plan.rst),
 the ports and registers are in [Interface of lobelia-dpi](doc/interface.rst),
@@ -21,96 +21,60 @@ are in [Run records](runs/index.rst).
 
 ## Status
 
-Release 1.1 is commit 6038e75, from run [release_1_1b](runs/release_1_1b.rst):
-one `make signoff RELEASE=1 THREADS=8` from a clean checkout on a new
-machine rebuilt the base revision, the final revision and the speed grade
-at 1.0 GHz at both levels, ran `signoff run --release` on all six
-configurations and every own check of the three revisions, in 4 h 23 min.
-96 of its 97 steps passed:
+The RTL carries three repairs that no earlier release's layout has:
 
-- `dpi_slice`, `dpi_slice_final`, `lobelia_dpi`, `lobelia_dpi_final` and
-  `dpi_slice_1g`: `SIGNOFF PASS`, signed off in the run.
-- `lobelia_dpi_1g`: every check passed but crossings, whose one failed
-  item is a 'tool:' row of `signoff/pending` (below); under `--release`
-  the row fails, so its verdict is `SIGNOFF FAIL` and it is not signed
-  off.
+- register access after a core reset: the front end takes a request only
+  while the core reports itself idle through a synchronizer of its own
+  (commit a49184f, every revision);
+- the final revision's first window after a core reset: the largest depth
+  limit is a register loaded every cycle, and no window waits for it
+  (commits 3f487b7 and 42ed742, final revision and speed grade);
+- the speed grade's core reset synchronizer: its first stage feeds the last
+  stage only, and test bypass gates of their own on the last stage gate
+  `win_ready`, `meta_valid` and `match_valid` (commit a2e2b30).
 
-Every own check of the three revisions passed in the run, each with its
-self-test. Every figure equals that of the earlier run of release 1.1,
-[release_1_1](runs/release_1_1.rst) (commit b65552a, whose RTL,
-constraints and flow 6038e75 keeps unchanged), and the base and final
-revisions' figures equal those of release 1.0. The table's figures come
-from `release_1_1` at b65552a and were reproduced by `release_1_1b` at
-6038e75. In `release_1_1` the final top's sign-off was killed for want of
-memory with three top sign-offs side by side; `scripts/signoff_all.sh`
-now runs at most two at a time, and `release_1_1b` is the first whole
-run with that limit.
+Run [repairs_rebuild](runs/repairs_rebuild.rst) rebuilt the levels with
+them from a clean checkout of commit 2d16100 on an empty build folder
+(`make signoff THREADS=8 RECORD=1`). Where each configuration stands:
 
-Release 1.0 is commit ab694eb, from run [release_1_0e](runs/release_1_0e.rst),
-which rebuilt both revisions at both levels from one clean checkout with
-`make signoff RELEASE=1` and ran `signoff run --release` on all four
-configurations and every own check of both revisions:
+| Configuration | Verdict | Run, commit |
+|---|---|---|
+| `dpi_slice` | `SIGNOFF PASS`, also under `--release` | `repairs_rebuild`, 2d16100; release run from 5f61d63 |
+| `dpi_slice_final` | `SIGNOFF PASS`, also under `--release` | the same |
+| `dpi_slice_1g` | `SIGNOFF PASS`, also under `--release` | the same |
+| `lobelia_dpi` | `SIGNOFF PASS` (with `--record`); not yet run under `--release` | `repairs_rebuild`, 2d16100 |
+| `lobelia_dpi_final` | routed to GDS, setup +78.5 ps, hold +6.0 ps at the final stage; its sign-off was started on this build and had not ended at this commit, so it is not signed off | `repairs_rebuild`, 2d16100 |
+| `lobelia_dpi_1g` | not routed, not signed off | `speed_1g_c`, 8519ec4 (flow as 5e43e0a) |
 
-- `dpi_slice`: `SIGNOFF PASS`, signed off.
-- `dpi_slice_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
-  pin order, signed off.
-- `lobelia_dpi`: `SIGNOFF PASS`, signed off.
-- `lobelia_dpi_final`: `SIGNOFF PASS` with its `[frozen]` outline, pins and
-  pin order against the base top, signed off.
+So the repaired design is signed off at the slice level in every
+revision and at the top in the base revision; the final top is built but
+not yet signed off; and the speed grade's top is not signed off (below). The
+last finished layout of every level before the repairs is release 1.1.
 
-Every own check of both revisions passed in that run, with its self-test
-(12 bad inputs each): four-state simulation, SLVT share, flat utilization,
-channels, flat clock insertion and skew, IR sum, scan shift of every chain,
-and flat timing in both modes at every corner. `signoff/pending` is empty.
-
-Commit ab694eb replaces commit ce14c76 (run `release_1_0d`), which signed
-off every level too, but whose final top's eight slice clock pins were
-17.1 ps apart at SS, over the plan's budget of 10 ps (review R28). Each
-top's flow now trims its trunk's column buffers by threshold flavour on
-the routed database, ahead of the hold rounds, and the pins are 5.7 ps
-apart at SS and 8.0 ps at FF in the final top, 0.6 and 4.2 ps in the base
-top. The slices and both routed tops came out byte for byte as in
-`release_1_0d`. Earlier release runs each left something open. In
-`release_1_0` (commit d71cc47) the final top missed hold in scan shift
-after its hold round's router moved the top's clock trunk (review R24); the
-rounds now route only the nets that they changed, in a session that holds
-every other wire. In `release_1_0b` (commit bbde019) that session's router
-left two corner spacing markers against held wires in the base top (review
-R25), and the final pair's flat timing missed hold by 2.3 ps at a reset
-input whose flat budget counts from a reference 7.1 ps earlier than the
-top's own (review R26); each round's routes are now checked against every
-neighbour, and input port paths are repaired with 10 ps more hold. In
-`release_1_0c` (commit a754937) the final slice's worst byte loop path was
-2.1 ps longer than the base's (review R27); each setup repair of the final
-slice now bounds the loop by the base's routed figure. Release 1.1
-reproduced every figure of `release_1_0e` for both revisions.
-
-| Target | Limit | Base revision (release_1_1 at b65552a, equal in release_1_1b at 6038e75) | Final revision (release_1_1 at b65552a, equal in release_1_1b at 6038e75) | Speed grade, 1.0 GHz (release_1_1 at b65552a, equal in release_1_1b at 6038e75) |
+| Target | Limit | Base revision | Final revision | Speed grade, 1.0 GHz |
 |---|---|---|---|---|
 | Throughput on the workload | at most 4.5 cycles a window | 4.036 | 4.036 | 4.036 |
 | First beat to `meta_valid`, uncontended | at most 80 cycles | 77 | 77 | 77 |
-| Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +122.6 ps | +35.5 ps |
-| Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.2 ps | +5.7 ps |
-| Setup of the top, extracted, SS | no negative slack | +47.5 ps | +47.4 ps | +17.5 ps |
-| Hold of the top, extracted | no negative slack | `func` and `shift` +2.1 ps FF | `shift` +5.0 ps SS, `func` +7.6 ps FF | `func` and `shift` +6.5 ps FF |
-| Flat timing, both modes, SS, TT, FF | no negative slack | setup +50.6 ps SS, hold +2.1 ps FF | setup +38.0 ps SS, hold +5.0 ps SS (`shift`) | setup +27.8 ps SS, hold +5.7 ps FF |
-| Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps from the bank clock pin (418.4 ps from read data) | 645.3 ps (405.5 ps) | 642.4 ps (402.6 ps) |
-| Insertion and skew in a slice, SS | 350 ps and 80 ps | 205.4 ps and 29.2 ps | 238.2 ps and 36.4 ps | 244.9 ps and 46.4 ps |
-| Port to the eight slice clock pins, SS | 230 ps, within 10 ps (budget) | 224.4 to 225.0 ps | 209.9 to 215.6 ps | 213.1 to 216.6 ps |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 443.4 ps and 42.8 ps | 466.2 ps and 54.5 ps | 472.9 ps and 61.3 ps |
-| Clock slew at clock pins, SS | at most 60 ps | slice 37.5 ps, top 41.0 ps | slice 37.1 ps, top 35.4 ps | slice 37.4 ps, top 34.0 ps |
-| Clock slew at every tree pin, SS | at most 60 ps (own) | slice 49.7 ps, top 45.9 ps | slice 49.1 ps, top 49.9 ps | slice 49.8 ps, top 51.9 ps |
-| SLVT share | at most 28% | 8.29% flat | 7.10% flat | 7.01% flat |
-| Flat utilization | 50% base, about 54% final | 50.29% | 52.19% | 52.34% |
-| Channels between slices | at most 12 um | 11.88 um | 11.88 um | 11.88 um |
-| Outline and pins | final as base | 572 x 286 um, 124.2 x 116.1 um | slice and top: no change | slice and top: no change |
-| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.845%, VSS 1.591% | VDD 2.048%, VSS 1.767% |
-| DRC of the GDS | no class beyond a stock block's | no judged marker | no judged marker | no judged marker |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,292 flat | 29,090 a slice, 260,354 flat | 29,465 a slice, 263,389 flat |
-| Power, sign-off workload | none | 476.5 mW | 478.7 mW | 531.5 mW |
-| Mutants caught, top draw | at least 85% and 70% in control | 28 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Setup of the slice, extracted, SS | no negative slack | +150.5 ps | +120.3 ps | +16.7 ps |
+| Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.0 ps | +7.5 ps |
+| Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps | 629.7 ps | 646.8 ps |
+| Static drop in a slice, VDD | with the top, 3% | 0.932% | 0.932% | 1.035% |
+| Setup of the top, SS | no negative slack | +59.6 ps (sign-off) | +78.5 ps (final stage) | +1.0 ps at global route (`speed_1g_c`) |
+| Hold of the top | no negative slack | +6.7 ps FF (sign-off) | +6.0 ps FF (final stage) | not routed |
+| Flat timing, both modes, SS, TT, FF | no negative slack | passed, setup +59.5 ps SS, hold +6.3 ps FF | not run | not run |
+| Port to the eight slice clock pins, SS | within 10 ps | 210.0 to 215.0 ps | 217.4 to 219.7 ps | not routed |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 433.3 ps and 47.1 ps | not run | not run |
+| SLVT share | at most 28% | 8.14% flat | not run | not run |
+| Flat utilization | 50% base, about 54% final | 50.30% | not run | not run |
+| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | not run | not run |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,441 flat | 30,878 a slice | 30,795 a slice |
+| Power, sign-off workload | none | 476.4 mW | slice 58.7 mW | slice 65.1 mW |
+| Mutants caught, top draw | at least 85% and 70% in control | 27 of 30, 18 of 20 | not run | not run |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% | slice 98.8% and 98.9%, top 100% and 100% | slice and top 100% and 100% | slice and top 100% and 100% |
+
+Every figure comes from run `repairs_rebuild` at commit 2d16100, but the
+speed grade top's setup, which comes from `speed_1g_c` at 8519ec4. The
+final top's figures are those of its flow's final stage, not of sign-off.
 
 The kit characterizes `fakeram_256x64` and `fakeregfile_64x64` at its
 typical corner only (0.7 V, 25 C), and the flow uses that one view at SS,
@@ -119,158 +83,126 @@ hold checks in the slice's constraints. The slice's setup and hold, the
 worst byte loop path and the flat timing in the table cover paths into and
 out of the banks and the window buffer, so they are estimates on the
 typical view, and slow and fast views of the real memories are needed to
-confirm them.
-
-DRC is judged on the windows that sign-off draws (337 of 1,682 at a top, 36
-of 156 in a slice). After the release run, sign-off's drc check drew four
-more samples of each top and six more of each slice with `--seed` on the
-release build, and every draw passed (run `release_1_0e`). The draws
-overlap, and the windows that no draw covered were not checked. Release 1.1
-judged only the windows of each level's default draw.
+confirm them. DRC is judged on the windows of each level's default draw
+only.
 
 Closed:
 
-- The specification with the review's findings R1 to R28 and their tests or
-  runs, the reference model, the full-size RTL and the self-checking
-  testbench (twelve runs), constraints for both levels and both modes.
-- Release 1.0 (run `release_1_0e`, commit ab694eb): both revisions rebuilt
-  at every level from one clean checkout with `make signoff RELEASE=1`, and
-  every level of both revisions signed off in that one run, the final
-  revision in the base's outlines and pins.
+- The specification with the review's findings and their tests or runs,
+  the reference model, the full-size RTL and the self-checking testbench,
+  constraints for both levels and both modes.
+- The three repairs above, each in the RTL with its test passing on the
+  RTL of every revision that has it (`reset_access`, `depth_reset`, run
+  `reset_repairs`), and on the netlists of every level signed off here
+  (sign-off's gatesim runs every bench run on the synthesized and final
+  netlists).
+- Every slice with the repairs, signed off under `--release`; the base top
+  with the repairs, signed off with every own check and its self-test (12
+  of 12 bad inputs caught), in `repairs_rebuild`.
 - The final slice's worst byte loop path is no longer than the base's
-  (645.3 against 658.2 ps at SS, review R27, run `release_1_0e`): each of
-  its setup repairs bounds every loop path by the base's routed figure.
-- The eight slice clock pins of each top are within the plan's 10 ps at SS
-  and FF (review R28, run `release_1_0e`): 0.6 and 4.2 ps apart in the base
-  top, 5.7 and 8.0 ps in the final top, after the trunk trim. In
-  `release_1_0d` the final top's were 17.1 ps apart at SS.
-- The final top's pins, pin order and outline equal the base top's
-  (review R22), and every clock tree pin of both levels and both revisions
-  is within 60 ps at SS, TT and FF (review R23).
-- Mutant survivors (review R18): every survivor of both draws of each
-  revision is proved equivalent on that revision's own RTL, or changes only
-  which engine takes a window, which the specification leaves free.
-  `make mutant-proofs` runs the eleven proofs on the base RTL and
-  `make mutant-proofs-final` on the patched final RTL. All 22 were proved
-  on commit 02ca073 (22 and 26 minutes), and each proof fails on a bad
-  input in its self-test. `make signoff` does not run them. The test enable survivor is proved on
-  the RTL, where `scan_en` reaches nothing but the clock gates; its netlist
-  form, the test enable of the slice's largest clock gate inverted, makes
-  the scan shift simulation fail on every slice chain (the self-test's
-  twelfth bad input, run in `release_1_0e`).
-- `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF for each corner and SDC for each mode of each level and revision,
-  run on the release build of both revisions of release 1.0 (not on the
-  build of release 1.1).
-- Release 1.1's run (`release_1_1b`, commit 6038e75) signed off both
-  revisions of release 1.0 again with every figure unchanged, and the
-  speed grade's slice; `release_1_1` (commit b65552a) gave the same
-  figures.
+  (629.7 against 658.2 ps at SS).
+- The final top's three slew violators of run `repairs_signoff` are split
+  by the hold rounds (commit f6074dd); in `repairs_rebuild` its rounds
+  found no slew or load violation on the extracted wires.
+- Mutant survivors: those of the earlier draws are proved equivalent or
+  change only which engine takes a window (see the Verification plan).
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- The hold rounds' route check (review R25) reports corner spacing
-  markers that sign-off does not, between nets that no round routed; it
-  acts only on markers that touch a net that the round routed, so such a
-  marker could make a round route a net again without need.
-- Hold passes with little margin at the top: +2.1 ps at FF in the base top
-  (`link_data[177]` into the register port's read data) and +5.0 ps at SS
-  in scan shift in the final top (the acknowledge synchronizer), both in
-  `release_1_0e` and again in `release_1_1`.
-- The mutant survivors that change only which engine takes a window (three
-  in the base draws, two in the final) stay survivors.
+- `lobelia_dpi` and `lobelia_dpi_final` have not been run under
+  `--release` against the figures recorded in `repairs_rebuild`. The final
+  top's own checks (SLVT share, utilization, channels, clock tree, scan
+  shift, IR sum, flat timing, self-test) have not run on the repaired
+  build. The final top's sign-off on this build (`signoff run signoff/lobelia_dpi_final.toml --record`) was started and had not ended when this commit was made; its figures in `runs/signoff.csv` are still release 1.1's.
+- The speed grade's top is not signed off. Its reset term of `match_valid`
+  missed the 360 ps output budget in every layout up to
+  `repairs_signoff_b` (-17.4 ps at global route), because the core reset
+  synchronizer sits in the spine about 300 um from the east pin and was an
+  SDFHx1 behind a weak bypass gate. With the registers sized, a buffer
+  beside the bypass gate and the chain kept, run `speed_1g_c` met it at
+  global route (+1.0 ps), but its detailed route was killed for want of
+  memory, so the design row in `signoff/pending` stands.
+- `make handoff` has not been run on a build with the repairs: the views
+  in the integration notes are release 1.0's.
+- Two survivors of the latest draws are not equivalent and stay survivors:
+  the table loader without its reset, and bit 7 of a largest-limit pair
+  maximum in the final revision (Verification plan, Survivors of the latest
+  draws). The tests that would catch them are written down but not in the
+  bench, which is locked.
+- In the final revision, a depth write dropped by a config reset during a
+  core reset can leave `DEPTHn` reading the new limit while the slices keep
+  the old one, since the register file writes its copy at the load's start,
+  not gated by the core reset (seen in a directed sweep, 7 of 50 points);
+  not repaired.
+- Hold passes with little margin at the tops: +6.7 ps at FF in the base top
+  and +6.0 ps in the final top, against the flow's 5 ps margin.
+- The base and final tops were placed with the placement script of commit
+  2d16100; the later script (5e43e0a) differs only in code that runs for
+  the speed grade, and they were not placed again to show it.
+- The hold rounds' route check reports corner spacing markers that
+  sign-off does not, between nets that no round routed.
+- The mutant survivors that change only which engine takes a window stay
+  survivors.
 
-### Speed grade at 1.0 GHz: release 1.1
+No ECO script or metal change is retired: the trunk trim, the slew split
+and the hold rounds run in every top's flow, and every patch in `eco/`
+is applied by the build.
+
+### Earlier releases
+
+Release 1.1 is commit 6038e75 (run [release_1_1b](runs/release_1_1b.rst)),
+and release 1.0 is commit ab694eb (run [release_1_0e](runs/release_1_0e.rst)).
+Both were laid out before the three repairs, so their layouts still have
+these faults: a register access right behind one that a core reset met can
+be acknowledged without being performed, or answered with another
+register's data (every revision of both releases); the final revision's
+first window after a core reset takes up to 87 cycles to `meta_valid`,
+against 80 (the final revision of both, and release 1.1's speed grade); and
+release 1.1's speed-grade top fails sign-off's crossings check on the core
+reset synchronizer's parallel copies, so it was never signed off. Their run
+records keep their figures.
+
+### Speed grade at 1.0 GHz
 
 The speed grade is the final revision with `core_clk` at 1000 ps, in the
 base's outlines, pins and macros (levels `dpi_slice_1g` and
 `lobelia_dpi_1g`, see Speed grade at 1.0 GHz in the design specification).
-Release 1.1 is commit 6038e75, from run
-[release_1_1b](runs/release_1_1b.rst): one `make signoff RELEASE=1
-THREADS=8` from a clean checkout rebuilt the base, the final revision and
-the speed grade at both levels, and ran `signoff run --release` on all six
-configurations and every own check of the three revisions (96 of 97 steps
-passed, 4 h 23 min). Its figures equal those of the earlier run
-[release_1_1](runs/release_1_1.rst) (commit b65552a, 94 of 97 steps,
-3 h 39 min), which are the speed-grade column of the table above.
+`eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid` with
+test bypass gates of their own on the core reset synchronizer's last stage,
+whose first stage feeds nothing else, and `eco/1g/bench.patch` sets the
+18-cycle minimum core reset and the core periods of the runs.
 
-- `dpi_slice_1g`: `SIGNOFF PASS` under `--release`, with its `[frozen]`
-  outline, pins and pin order, signed off.
-- `lobelia_dpi_1g`: every check passed under `--release` but crossings,
-  whose one item is the 'tool:' row of `signoff/pending` (below), so the
-  verdict is `SIGNOFF FAIL` with crossings as its only failed check, and
-  the top is not signed off. `[frozen]` outline, pins and pin order
-  passed. Setup +17.5 ps at SS, hold +6.5 ps at FF; the core outputs from
-  the reset, which release 1.0's slacks less 111 ps put at about -64 ps,
-  meet their budget with +60.9 ps.
-- Every own check of the speed grade passed in the run, with its
-  self-test (12 of 12 bad inputs caught): four-state simulation, SLVT
-  share, flat utilization, channels, flat clock insertion and skew, clock
-  slew at every tree pin at SS, TT and FF, IR sum, scan shift of all 19
-  chains, flat timing in both modes at SS, TT and FF at 1000 ps, and the
-  check of the reset copies with its bad input.
-- Review S1 to S5 (design review, Speed grade findings): the register and
-  reset runs at 1007 ps and the rest at 1000 ps (S1), the macro power and
-  the drop shared as 1.2% and 1.8% (S2: slice 1.035%, top 1.014%, sum
-  2.048% on VDD), port registers within 9.2 ps and 10.6 ps of their
-  level's mean clock arrival against 45 ps (S3), the reset term from the
-  synchronizer's last stage or a parallel copy (S4), and the 18-cycle
-  minimum core reset (S5), each covered in `release_1_1`.
-- `eco/1g/bench.patch` sets the 18-cycle minimum core reset and the core
-  periods of the runs; sign-off's bench check passed on both speed-grade
-  levels (4.036 cycles a window, 77 cycles of latency). CI runs the lock,
-  design and bench checks of both speed-grade configurations, and the
-  early check on both levels' synthesized netlists.
-- `eco/1g/rtl.patch` gates `win_ready`, `meta_valid` and `match_valid`
-  with copies of the core reset synchronizer's last stage, loaded from its
-  first stage (review S4). Mutants on the speed grade's RTL: top 30 of 30
-  and 18 of 20 in control, slice 26 of 30 and 20 of 20, coverage 100% of
-  lines and branches; the eleven equivalence proofs of the survivors pass
-  on the speed grade's RTL, each failing on its bad input
-  (`make mutant-proofs-1g`, commit 0db3aa3).
-- The base and final revisions, rebuilt in the same run with the flow
-  files that they now share with the speed grade, came out with the same
-  figures as in `release_1_0e`. The base signed off in the run. In
-  `release_1_1` the final top's sign-off was killed by the kernel for
-  want of memory while three tops' sign-offs and flows ran side by side;
-  in `release_1_1b`, with at most two top sign-offs at a time, the final
-  top signed off in the run.
-- `make handoff-1g` wrote the speed grade's views (GDS, LEF, Liberty at
-  SS, TT and FF, netlist, SPEF per corner, SDC per mode) from the build of
-  `release_1_1` after that run, in 6 min 35 s at 4 threads; it was not
-  run on the build of `release_1_1b`.
+`match_valid` has the shortest output budget of the three (360 ps from the
+clock), and its reset term crosses about 300 um of the die. The top's
+placement holds its output gate and port buffer at the pin, cuts the wires
+into the gate with SLVT repeaters at most 80 um apart, drives the first
+wire from a buffer beside the bypass gate, keeps those buffers from the
+setup repair, and sizes the registers that start the paths to SDFHx4 in
+SLVT (`flow/lobelia_dpi/place.tcl`, settings in
+`flow/lobelia_dpi_1g/setup.tcl`). The attempts on `match_valid`, from the
+run records `repairs_signoff`, `reset_repairs`, `repairs_signoff_b` and
+`speed_1g_c`:
 
-Open for the speed grade:
-
-- Sign-off's crossings check cannot classify the core reset synchronizer
-  whose first stage feeds the last stage and its copies (review S4): it
-  takes a synchronizer only if each stage but the last feeds one flop. The
-  item stands in `signoff/pending` as a 'tool:' row, with
-  `make check-reset-copies-1g` in its place, so the top is at best
-  `SIGNOFF OPEN`, and under `--release`, where nothing may be open, it
-  fails. No run without `--release` was made of either release build.
-- The copies for `win_ready` and `meta_valid` were placed beside the
-  dispatcher and the metadata merge, 192 and 185 um from their west-edge
-  pins, not at the pin edge that the review names; their paths meet their
-  budgets (output setup +60.9 ps at SS for `win_ready`).
-- Hold at the speed grade's top stands on the flows' 5 ps margin: +6.5 ps
-  at FF on the register port's write data, +5.7 ps in the flat timing
-  inside a slice.
-- When its route check still names a net after three rounds, the hold
-  rounds end with the line "hold still misses after 3 rounds", which
-  names the wrong cause (seen in run `speed_1g_b`).
-- Synthesis merges equal registers: the base and final tops' four column
-  registers of the slices' core reset (`slice_reset_n_q`) came out as one
-  flop, which drives all eight slices, and the speed grade's last reset
-  stage merged with the copy for `win_ready`. Timing and the bench passed
-  with both.
+| Commit | Placement of the path | Placement | Global route |
+|---|---|---|---|
+| 6dc6e0c | free | +9.4 ps | -46.6 ps |
+| eda99eb | synchronizer held 50 um east | +0.1 ps | not run |
+| 0667167 | gate and port buffer held at the pin | -40.8 ps | not run |
+| b7fe40b | and a repeater at least every 80 um | -5.2 ps | not run |
+| 3c3467c | and every wire of the chain cut | -6.9 ps | -17.4 ps |
+| 8519ec4 | and registers sized, buffer beside the gate, chain kept in SLVT | +6.5 ps | +1.0 ps (whole top) |
 
 ## RTL freeze
 
 The RTL is frozen at commit 1d09de3. After it, an RTL change needs a reason
 from a report, a review or a failing test. The one change since is the
 record queue's headroom (commit f4ca225, review R19), which the new
-`record_burst` test showed to lose records. The final revision changes the
+`record_burst` test showed to lose records. The repairs since are those
+that failing tests showed (`reset_access` and `depth_reset`): the register
+crossing's idle report (commit a49184f, base RTL), the final revision's
+largest-limit register (commits 3f487b7 and 42ed742, `eco/final/rtl.patch`)
+and the speed grade's reset bypass gates (commit a2e2b30,
+`eco/1g/rtl.patch`). The final revision changes the
 RTL only through the patches in `eco/final`. The measured flat areas, from the
 routed slice and the top after its clock tree (`check-utilization`), are:
 
