@@ -100,7 +100,7 @@ Final top's sign-off
 --------------------
 
 The sign-off started at 13:13 had not ended when this record was
-committed, and the session ended before it could be read, so the final
+committed, and the run was stopped before it could be read, so the final
 top is not signed off in this run and ``runs/signoff.csv`` keeps release
 1.1's figures for it.
 

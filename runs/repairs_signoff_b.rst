@@ -6,8 +6,8 @@ commit 3758862 whose ``build/`` was a copy of that run's build, to take the
 final top through its hold rounds with the slew split of commit f6074dd
 and to place and route the speed grade's top with ``match_valid``'s output
 gate held at its pin. It was partial: only the stages whose inputs changed
-ran. It ended unfinished when its session ended, and the machine was
-replaced before the next session, so its build folder and logs were lost.
+ran. It was stopped unfinished, and the machine was
+replaced before it could go on, so its build folder and logs were lost.
 The figures below were read off the stage logs and reports while the run
 was going; none of them can be read again, and no layout picture of it
 survives.
@@ -37,7 +37,7 @@ trim on the routed database.
   (2.2 ps apart) and 8.7 ps apart at FF. The GDS was written.
 
 ``signoff run signoff/lobelia_dpi_final.toml -j 6 --record`` was started on
-this build and did not finish before the session ended. The final
+this build and did not finish before the runs were stopped. The final
 revision's own checks on this top (four-state simulation, SLVT share,
 utilization, channels, clock tree, scan shift, IR sum, self-test and flat
 timing) were not run.
@@ -83,7 +83,7 @@ route stage ran through its repair with no router error:
   AND gate held at (567.5, 151.7) um.
 
 Detailed routing of this top was started and did not finish before the
-session ended.
+runs were stopped.
 
 Findings
 --------

@@ -71,5 +71,5 @@ base top's sign-off::
     elapsed time = 00:32:26, memory = 12253.14 (MB).
     Out of memory: Killed process 2550 (openroad.bin) ... anon-rss:12650940kB
 
-There was no time left in the session to route it again, so the speed
+There was no time left to route it again before the runs were stopped, so the speed
 grade's top is not routed or signed off with this placement.
