@@ -101,7 +101,13 @@ stages() {
   local stage
   shift
   for stage in "$@"; do
-    step "$level-$stage" make "$stage-$level" THREADS="$THREADS" || return 1
+    if [[ $level == lobelia_dpi* && $stage == route ]]; then
+      # A top's detailed route holds 12 to 13 GB; two beside the other
+      # steps ran out of memory on a machine of 47 GB, so one at a time.
+      step "$level-$stage" flock "$LOG_DIR/top_route.lock" make "$stage-$level" THREADS="$THREADS" || return 1
+    else
+      step "$level-$stage" make "$stage-$level" THREADS="$THREADS" || return 1
+    fi
   done
 }
 
