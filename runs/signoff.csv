@@ -80,18 +80,18 @@ lobelia_dpi_1g,timed_endpoints,18384
 lobelia_dpi_1g,wire_length_um,331200
 lobelia_dpi_final,bench_cycles_per_window,4.036
 lobelia_dpi_final,bench_idle_latency_cycles,77
-lobelia_dpi_final,bench_steady_end_ns,17482.7
-lobelia_dpi_final,bench_steady_start_ns,15725.1
-lobelia_dpi_final,cell_area_um2,3663.31
+lobelia_dpi_final,bench_steady_end_ns,17978.2
+lobelia_dpi_final,bench_steady_start_ns,16220.6
+lobelia_dpi_final,cell_area_um2,3656.55
 lobelia_dpi_final,core_area_um2,157114
 lobelia_dpi_final,die_area_um2,163592
-lobelia_dpi_final,excepted_endpoints,1108
+lobelia_dpi_final,excepted_endpoints,1110
 lobelia_dpi_final,exceptions,16
-lobelia_dpi_final,hold_slack_ns,0.004162
+lobelia_dpi_final,hold_slack_ns,0.006018
 lobelia_dpi_final,max_delays_ns,5.111
 lobelia_dpi_final,period_ns,1.111
-lobelia_dpi_final,power_mw,478.765
-lobelia_dpi_final,setup_slack_ns,0.039095
-lobelia_dpi_final,synth_cells,21492
-lobelia_dpi_final,timed_endpoints,18376
-lobelia_dpi_final,wire_length_um,328243
+lobelia_dpi_final,power_mw,480.082
+lobelia_dpi_final,setup_slack_ns,0.078326
+lobelia_dpi_final,synth_cells,21563
+lobelia_dpi_final,timed_endpoints,18388
+lobelia_dpi_final,wire_length_um,322725
