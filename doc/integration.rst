@@ -298,22 +298,18 @@ Open points
 
 The figures on this page come from run ``release_1_0``, the first release
 1.0 build (commit d71cc47), unless they name another run. The views are
-handed off from run ``release_1_0e`` (commit ab694eb), in which all four
-configurations passed sign-off in one clean ``make signoff RELEASE=1``. Its
-slices are those of ``release_1_0`` but for one cell of the final slice
-whose threshold flavour shortens the byte loop, and its tops differ from
-``release_1_0``'s by the trunk trim and the hold rounds. Where a figure
-names ``release_1_0``, the power, drop and scan figures, those changes do
-not reach it. These points are open:
+handed off from run ``repairs_final`` (commit 1696ffd), which built the
+base and final revisions with the repairs of register access after a core
+reset and of the final revision's first window after a core reset, and
+signed off each of their four configurations (each slice also under ``--release`` in run ``repairs_rebuild`` with the same figures; neither top has ended a ``--release`` run). Where
+a figure names ``release_1_0``, the power, drop and scan figures, the
+repairs and the later changes to the tops' flow do not reach it. These
+points are open:
 
-* DRC of the top was judged on the 10 um windows that sign-off drew: 337
-  of 1,682 in the release run and 337 more in each of four further draws,
-  which overlap. The windows that no draw covered were not checked.
-* In the final revision the worst hold at the block's level is +5.0 ps, at
-  SS in scan shift, on the register port's acknowledge synchronizer
-  between the ``core_clk`` and ``cfg_clk`` trees.
-* The views above are those of release 1.0, built before the repairs of
-  register access after a core reset and of the final revision's first
-  window after a core reset. Views of the repaired design have not been
-  written yet (``make handoff`` and ``make handoff-final`` on a build of the
-  repaired design).
+* DRC of each level was judged on the 10 um windows that its sign-off drew
+  (337 of 1,682 at the top), not on the whole layout.
+* Hold at the block's level passes with little margin: +6.7 ps in the base
+  top and +6.0 ps in the final top, at FF in ``func``, against the flow's
+  5 ps margin.
+* The speed grade's top is not routed and not signed off, so ``make
+  handoff`` writes no speed grade views.

@@ -342,6 +342,17 @@ estimate.
      - 0
      - not routed
      - 76.0% top placement density
+   * - ``repairs_final``
+     - 1696ffd
+     - ``make signoff RECORD=1 REVISIONS=final`` from a clean checkout: both
+       slices and both tops signed off with the repairs, every own check of
+       both revisions passed; hand-off views written; tops not run to the end under ``--release``
+     - slices +150.5, +120.3; tops +59.6, +78.3
+     - 0
+     - slices +6.3, +6.0; tops +6.7, +6.0
+     - 0
+     - 0 in the windows drawn
+     - 50.30% flat (base), 53.12% flat (final)
 
 Sizing
 ------

@@ -33,23 +33,24 @@ The RTL carries three repairs that no earlier release's layout has:
   stage only, and test bypass gates of their own on the last stage gate
   `win_ready`, `meta_valid` and `match_valid` (commit a2e2b30).
 
-Run [repairs_rebuild](runs/repairs_rebuild.rst) rebuilt the levels with
-them from a clean checkout of commit 2d16100 on an empty build folder
-(`make signoff THREADS=8 RECORD=1`). Where each configuration stands:
+Run [repairs_final](runs/repairs_final.rst) rebuilt the base and final
+revisions with them from a clean checkout of commit 1696ffd on an empty
+build folder (`make signoff THREADS=8 RECORD=1 REVISIONS=final`), and run
+[repairs_rebuild](runs/repairs_rebuild.rst) the speed grade's slice from
+commit 2d16100. Where each configuration stands:
 
 | Configuration | Verdict | Run, commit |
 |---|---|---|
-| `dpi_slice` | `SIGNOFF PASS`, also under `--release` | `repairs_rebuild`, 2d16100; release run from 5f61d63 |
+| `dpi_slice` | `SIGNOFF PASS`, also under `--release` | `repairs_final`, 1696ffd; release run in `repairs_rebuild` from 5f61d63, same figures |
 | `dpi_slice_final` | `SIGNOFF PASS`, also under `--release` | the same |
-| `dpi_slice_1g` | `SIGNOFF PASS`, also under `--release` | the same |
-| `lobelia_dpi` | `SIGNOFF PASS` (with `--record`); not yet run under `--release` | `repairs_rebuild`, 2d16100 |
-| `lobelia_dpi_final` | routed to GDS, setup +78.5 ps, hold +6.0 ps at the final stage; its sign-off was started on this build and had not ended at this commit, so it is not signed off | `repairs_rebuild`, 2d16100 |
+| `dpi_slice_1g` | `SIGNOFF PASS`, also under `--release` | `repairs_rebuild`, 2d16100; release run from 5f61d63 |
+| `lobelia_dpi` | `SIGNOFF PASS` (with `--record`), with every own check and its self-test; its `--release` run was stopped with the session before its DRC windows ended, every other check having passed | `repairs_final`, 1696ffd |
+| `lobelia_dpi_final` | `SIGNOFF PASS` (with `--record`), with every own check and its self-test; its `--release` run was stopped after 11 of its checks had passed, so it is not signed off under `--release` | `repairs_final`, 1696ffd |
 | `lobelia_dpi_1g` | not routed, not signed off | `speed_1g_c`, 8519ec4 (flow as 5e43e0a) |
 
-So the repaired design is signed off at the slice level in every
-revision and at the top in the base revision; the final top is built but
-not yet signed off; and the speed grade's top is not signed off (below). The
-last finished layout of every level before the repairs is release 1.1.
+So the repaired design is signed off at both levels of the base and final
+revisions, and at the slice level of the speed grade; the speed grade's top
+is not signed off (below).
 
 | Target | Limit | Base revision | Final revision | Speed grade, 1.0 GHz |
 |---|---|---|---|---|
@@ -59,22 +60,23 @@ last finished layout of every level before the repairs is release 1.1.
 | Hold of the slice, extracted, FF | no negative slack | +6.3 ps | +6.0 ps | +7.5 ps |
 | Worst byte loop path of the slice, SS | final no longer than base | 658.2 ps | 629.7 ps | 646.8 ps |
 | Static drop in a slice, VDD | with the top, 3% | 0.932% | 0.932% | 1.035% |
-| Setup of the top, SS | no negative slack | +59.6 ps (sign-off) | +78.5 ps (final stage) | +1.0 ps at global route (`speed_1g_c`) |
-| Hold of the top | no negative slack | +6.7 ps FF (sign-off) | +6.0 ps FF (final stage) | not routed |
-| Flat timing, both modes, SS, TT, FF | no negative slack | passed, setup +59.5 ps SS, hold +6.3 ps FF | not run | not run |
+| Setup of the top, SS | no negative slack | +59.6 ps (sign-off) | +78.3 ps (sign-off) | +1.0 ps at global route (`speed_1g_c`) |
+| Hold of the top | no negative slack | +6.7 ps FF (sign-off) | +6.0 ps FF (sign-off) | not routed |
+| Flat timing, both modes, SS, TT, FF | no negative slack | passed, setup +59.5 ps SS, hold +6.3 ps FF | passed, setup +87.9 ps SS, hold +6.0 ps FF | not run |
 | Port to the eight slice clock pins, SS | within 10 ps | 210.0 to 215.0 ps | 217.4 to 219.7 ps | not routed |
-| Insertion and skew over the block, SS | 595 ps and 100 ps | 433.3 ps and 47.1 ps | not run | not run |
-| SLVT share | at most 28% | 8.14% flat | not run | not run |
-| Flat utilization | 50% base, about 54% final | 50.30% | not run | not run |
-| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | not run | not run |
-| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,441 flat | 30,878 a slice | 30,795 a slice |
-| Power, sign-off workload | none | 476.4 mW | slice 58.7 mW | slice 65.1 mW |
-| Mutants caught, top draw | at least 85% and 70% in control | 27 of 30, 18 of 20 | not run | not run |
+| Insertion and skew over the block, SS | 595 ps and 100 ps | 433.3 ps and 47.1 ps | 494.1 ps and 56.7 ps | not run |
+| SLVT share | at most 28% | 8.14% flat | 7.57% flat | not run |
+| Flat utilization | 50% base, about 54% final | 50.30% | 53.12% | not run |
+| Static IR drop, summed over the levels | 3% per rail | VDD 1.842%, VSS 1.589% | VDD 1.848%, VSS 1.594% | not run |
+| Cells | about 27,000 a slice, 231,000 in all | 26,704 a slice, 239,441 flat | 30,878 a slice, 274,521 flat | 30,795 a slice |
+| Power, sign-off workload | none | 476.4 mW | 480.1 mW | slice 65.1 mW |
+| Mutants caught, top draw | at least 85% and 70% in control | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | not run |
 | Mutants caught, slice draw | at least 85% and 70% in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 |
 
-Every figure comes from run `repairs_rebuild` at commit 2d16100, but the
-speed grade top's setup, which comes from `speed_1g_c` at 8519ec4. The
-final top's figures are those of its flow's final stage, not of sign-off.
+The base and final figures come from run `repairs_final` at commit
+1696ffd; the base figures equal those of `repairs_rebuild` (2d16100) to
+every digit recorded. The speed grade's figures come from `repairs_rebuild`
+at 2d16100, but its top's setup, which comes from `speed_1g_c` at 8519ec4.
 
 The kit characterizes `fakeram_256x64` and `fakeregfile_64x64` at its
 typical corner only (0.7 V, 25 C), and the flow uses that one view at SS,
@@ -96,24 +98,31 @@ Closed:
   `reset_repairs`), and on the netlists of every level signed off here
   (sign-off's gatesim runs every bench run on the synthesized and final
   netlists).
-- Every slice with the repairs, signed off under `--release`; the base top
-  with the repairs, signed off with every own check and its self-test (12
-  of 12 bad inputs caught), in `repairs_rebuild`.
+- Every slice with the repairs, signed off under `--release`
+  (`repairs_rebuild`, release runs from 5f61d63, with the figures that
+  `repairs_final` gave again); the base and final tops with the repairs,
+  signed off in `repairs_final`, each with every own check of its revision
+  and the self-test (12 of 12 bad inputs caught in each).
 - The final slice's worst byte loop path is no longer than the base's
   (629.7 against 658.2 ps at SS).
 - The final top's three slew violators of run `repairs_signoff` are split
-  by the hold rounds (commit f6074dd); in `repairs_rebuild` its rounds
-  found no slew or load violation on the extracted wires.
+  by the hold rounds (commit f6074dd); in `repairs_rebuild` and
+  `repairs_final` its rounds found no slew or load violation on the
+  extracted wires.
+- The hand-off views of both revisions are written from the build of
+  `repairs_final` (`make handoff`), and the pins and outline in the final
+  revision's LEF views equal the base's, as sign-off's frozen check found
+  on the databases.
 - Mutant survivors: those of the earlier draws are proved equivalent or
   change only which engine takes a window (see the Verification plan).
 
 Open, with the reason (each also in `signoff/pending` where it is a miss):
 
-- `lobelia_dpi` and `lobelia_dpi_final` have not been run under
-  `--release` against the figures recorded in `repairs_rebuild`. The final
-  top's own checks (SLVT share, utilization, channels, clock tree, scan
-  shift, IR sum, flat timing, self-test) have not run on the repaired
-  build. The final top's sign-off on this build (`signoff run signoff/lobelia_dpi_final.toml --record`) was started and had not ended when this commit was made; its figures in `runs/signoff.csv` are still release 1.1's.
+- Neither top is signed off under `--release`. Both release runs of the
+  build of `repairs_final` were stopped before their end for want of
+  session time: the base top's with every check but DRC passed, the final
+  top's after 11 checks had passed; neither had failed a check. The final
+  top's recorded figures are those of commit 3962efe.
 - The speed grade's top is not signed off. Its reset term of `match_valid`
   missed the 360 ps output budget in every layout up to
   `repairs_signoff_b` (-17.4 ps at global route), because the core reset
@@ -122,8 +131,6 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
   beside the bypass gate and the chain kept, run `speed_1g_c` met it at
   global route (+1.0 ps), but its detailed route was killed for want of
   memory, so the design row in `signoff/pending` stands.
-- `make handoff` has not been run on a build with the repairs: the views
-  in the integration notes are release 1.0's.
 - Two survivors of the latest draws are not equivalent and stay survivors:
   the table loader without its reset, and bit 7 of a largest-limit pair
   maximum in the final revision (Verification plan, Survivors of the latest
@@ -136,9 +143,6 @@ Open, with the reason (each also in `signoff/pending` where it is a miss):
   not repaired.
 - Hold passes with little margin at the tops: +6.7 ps at FF in the base top
   and +6.0 ps in the final top, against the flow's 5 ps margin.
-- The base and final tops were placed with the placement script of commit
-  2d16100; the later script (5e43e0a) differs only in code that runs for
-  the speed grade, and they were not placed again to show it.
 - The hold rounds' route check reports corner spacing markers that
   sign-off does not, between nets that no round routed.
 - The mutant survivors that change only which engine takes a window stay
