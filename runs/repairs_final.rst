@@ -110,7 +110,7 @@ folder of its own (``--out build/signoff_release/NAME``):
   top's figures of ``repairs_rebuild``, which this run gave again), started
   at 20:27. Every check but DRC had passed
   (26 of them, none failed) when the session had to end; its DRC windows,
-  run six at a time beside the other sessions, had reached 203 of 337,
+  run six at a time beside the other sessions, had reached 254 of 337 at 22:20,
   and the run was stopped with the session, so the base top is not signed
   off under ``--release`` either.
 - ``lobelia_dpi_final``: ``signoff run signoff/lobelia_dpi_final.toml
